@@ -97,15 +97,25 @@ def master_area(master):
 # Flow settings
 # ----------------------------------------------------------------------------
 
+def flag_value(args, flag):
+    if flag in args and args.index(flag) + 1 < len(args):
+        return args[args.index(flag) + 1]
+    return ""
+
+
 def check_settings():
     check("signal layers Metal1 to Metal5",
           ENV.get("MIN_ROUTING_LAYER") in ("Metal1", "Metal2") and ENV.get("MAX_ROUTING_LAYER") == "Metal5",
           f"{ENV.get('MIN_ROUTING_LAYER')}-{ENV.get('MAX_ROUTING_LAYER')}")
     check("corners slow and fast", ENV.get("CORNERS", "").split() == ["slow", "fast"], ENV.get("CORNERS", ""))
     check("placement not timing driven", ENV.get("GPL_TIMING_DRIVEN") == "0", f"GPL_TIMING_DRIVEN={ENV.get('GPL_TIMING_DRIVEN')}")
-    cluster = ENV.get("CTS_CLUSTER_SIZE", "")
-    check("tree leaves within fanout 8", cluster.isdigit() and int(cluster) <= 8, f"CTS_CLUSTER_SIZE={cluster}")
-    check("tree root buffer distance", ENV.get("CTS_BUF_DISTANCE", "") != "", f"CTS_BUF_DISTANCE={ENV.get('CTS_BUF_DISTANCE')}")
+    cts_args = ENV.get("CTS_ARGS", "").split()
+    cluster = flag_value(cts_args, "-sink_clustering_size")
+    distance = flag_value(cts_args, "-distance_between_buffers")
+    check("tree leaves within fanout 8", "-sink_clustering_enable" in cts_args and cluster.isdigit() and int(cluster) <= 8,
+          f"-sink_clustering_size {cluster}")
+    check("tree root buffer distance", distance.replace(".", "", 1).isdigit(), f"-distance_between_buffers {distance}")
+    check("own trunk before the tree", ENV.get("PRE_CTS_TCL", "") != "", f"PRE_CTS_TCL={ENV.get('PRE_CTS_TCL')}")
     check("repair after constraints on tree", ENV.get("SKIP_CTS_REPAIR_TIMING") == "1" and ENV.get("POST_CTS_TCL", "") != "",
           f"SKIP_CTS_REPAIR_TIMING={ENV.get('SKIP_CTS_REPAIR_TIMING')}")
     fill = ENV.get("FILL_CELLS", "").split()

@@ -120,11 +120,32 @@ export GPL_TIMING_DRIVEN      = 0
 # Clock tree
 # ----------------------------------------------------------------------------
 
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
-export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 0.05
+
+# Trunks and taps (distances in um)
+export DMS_CLOCK_GATE         = sg13g2_slgcp_1
+export DMS_TRUNK_BUFFER       = sg13g2_buf_16
+export DMS_TAP_BUFFER         = sg13g2_buf_16
+export DMS_TRUNK_PITCH        = 400
+export DMS_TRUNK_LANE         = 40
+export DMS_TRUNK_FANOUT       = 8
+export DMS_TRUNK_NDR          = clock_trunk
+export DMS_TRUNK_LAYERS       = Metal4-Metal5
+export DMS_CLOCK_WIRE         = 600
+
+# Balance (times in ns)
+export DMS_BALANCE_CORNER     = slow
+export DMS_BALANCE_WINDOW     = 0.15
+export DMS_BALANCE_TOLERANCE  = 0.04
+export DMS_BALANCE_PASSES     = 12
+
+# CTS_ARGS replaces CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE, and the hook adds
+# the nets to build. Only the trunk carries a non-default rule.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 \
+                  -distance_between_buffers 300 -repair_clock_nets -apply_ndr none
 
 # ----------------------------------------------------------------------------
 # Repair margins
