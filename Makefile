@@ -29,23 +29,16 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # Flow stages
 # ----------------------------------------------------------------------------
 
-synth:
-	$(ORFS) synth
+# A stage is redone when the content of its inputs changes, not their dates
+STAGES = python3 flow/stages.py $(1) --results $(RESULTS) \
+         --logs $(WORK_HOME)/logs/ihp-sg13g2/rgbw_demosaic/$(FLOW_VARIANT) \
+         --reports $(WORK_HOME)/reports/ihp-sg13g2/rgbw_demosaic/$(FLOW_VARIANT) \
+         --stamps $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 
-floorplan:
-	$(ORFS) floorplan
-
-place:
-	$(ORFS) place
-
-cts:
-	$(ORFS) cts
-
-route:
-	$(ORFS) route
-
-finish:
-	$(ORFS) finish
+synth floorplan place cts route finish:
+	$(call STAGES,prepare)
+	$(ORFS) $@
+	$(call STAGES,record)
 
 layout-image: place
 	openroad -python -exit flow/layout_image.py $(RESULTS)/3_place.odb build/layout.png 900

@@ -1,0 +1,153 @@
+#!/usr/bin/env python3
+# ============================================================================
+# stages.py
+# Content stamps that decide which flow stages are redone
+# ============================================================================
+
+"""The flow's make rules compare file dates, and a fresh checkout makes every
+source newer than every result. Before the flow runs, 'prepare' compares a
+hash of each stage's inputs with the stamp that 'record' wrote after the
+stage last finished. Stages whose inputs are unchanged get their results
+touched in stage order, so make keeps them. The first changed stage and every
+later one lose their results, so make redoes them."""
+
+import argparse
+import glob
+import hashlib
+import json
+import os
+import re
+import sys
+import time
+
+PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# Each stage: result prefix, the file that marks it finished, its own inputs,
+# and the sections of flow/config.mk that it reads
+STAGES = [
+    ("synth", "1_", "1_synth.odb",
+     ["design.json", "constraints/*.sdc"],
+     ["", "Sources and constraints", "Line buffer SRAM", "Corners", "Synthesis"]),
+    ("floorplan", "2_", "2_floorplan.odb",
+     ["flow/floorplan.tcl", "flow/scan_replace.tcl", "flow/macros.tcl", "flow/tapcell.tcl",
+      "flow/pdn.tcl", "flow/make_tracks.tcl"],
+     ["Floorplan"]),
+    ("place", "3_", "3_place.odb",
+     ["flow/regions.tcl", "flow/pins.tcl", "flow/scan_stitch.tcl", "flow/place_repair.tcl",
+      "flow/tie_share.tcl"],
+     ["Placement", "Repair margins"]),
+    ("cts", "4_", "4_cts.odb",
+     ["flow/clock_tree.tcl", "flow/post_cts.tcl"],
+     ["Clock tree"]),
+    ("route", "5_", "5_route.odb",
+     ["flow/fastroute.tcl"],
+     ["Finish"]),
+    ("finish", "6_", "6_final.gds",
+     ["flow/eco_route.tcl"],
+     ["Routed-block ECO"]),
+]
+
+
+def config_sections():
+    sections = {"": []}
+    title = ""
+    lines = open(os.path.join(PROJECT, "flow", "config.mk")).read().splitlines()
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        if (re.match(r"^# -{20,}$", line) and index + 2 < len(lines)
+                and re.match(r"^# -{20,}$", lines[index + 2])):
+            title = lines[index + 1][2:].strip()
+            sections.setdefault(title, [])
+            index += 3
+            continue
+        sections[title].append(line)
+        index += 1
+    return sections
+
+
+def rtl_files():
+    design = json.load(open(os.path.join(PROJECT, "design.json")))
+    return design["files"]
+
+
+def stage_hashes():
+    sections = config_sections()
+    previous = ""
+    hashes = []
+    for name, prefix, marker, inputs, wanted in STAGES:
+        digest = hashlib.sha256(previous.encode())
+        patterns = inputs + (rtl_files() if name == "synth" else [])
+        for pattern in patterns:
+            paths = sorted(glob.glob(os.path.join(PROJECT, pattern)))
+            if not paths:
+                sys.exit(f"stages: no file matches {pattern}")
+            for path in paths:
+                digest.update(os.path.relpath(path, PROJECT).encode())
+                digest.update(open(path, "rb").read())
+        for title in wanted:
+            if title not in sections:
+                sys.exit(f"stages: flow/config.mk has no section '{title}'")
+            digest.update("\n".join(sections[title]).encode())
+        previous = digest.hexdigest()
+        hashes.append(previous)
+    return hashes
+
+
+def stage_files(folders, prefix):
+    found = []
+    for folder in folders:
+        found += sorted(glob.glob(os.path.join(folder, prefix + "*")))
+    return [path for path in found if os.path.isfile(path)]
+
+
+def prepare(arguments):
+    folders = [arguments.results, arguments.logs, arguments.reports]
+    hashes = stage_hashes()
+    moment = time.time()
+    kept = True
+    for (name, prefix, marker, _, _), digest in zip(STAGES, hashes):
+        stamp = os.path.join(arguments.stamps, name)
+        recorded = open(stamp).read().strip() if os.path.exists(stamp) else ""
+        finished = os.path.exists(os.path.join(arguments.results, marker))
+        if kept and recorded == digest and finished:
+            moment += 1.0
+            for path in stage_files(folders, prefix):
+                os.utime(path, (moment, moment))
+            print(f"stages: {name:10s} unchanged, kept")
+            continue
+        if kept:
+            print(f"stages: {name:10s} changed, redone with every later stage")
+        kept = False
+        for path in stage_files(folders, prefix):
+            os.remove(path)
+        if os.path.exists(stamp):
+            os.remove(stamp)
+
+
+def record(arguments):
+    os.makedirs(arguments.stamps, exist_ok=True)
+    for (name, prefix, marker, _, _), digest in zip(STAGES, stage_hashes()):
+        if not os.path.exists(os.path.join(arguments.results, marker)):
+            break
+        with open(os.path.join(arguments.stamps, name), "w") as stamp:
+            stamp.write(digest + "\n")
+        print(f"stages: {name:10s} stamped")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("action", choices=["prepare", "record"])
+    parser.add_argument("--results", required=True)
+    parser.add_argument("--logs", required=True)
+    parser.add_argument("--reports", required=True)
+    parser.add_argument("--stamps", required=True)
+    arguments = parser.parse_args()
+    if arguments.action == "prepare":
+        prepare(arguments)
+    else:
+        record(arguments)
+
+
+if __name__ == "__main__":
+    main()
