@@ -160,10 +160,36 @@ export SLEW_MARGIN        = 25
 export SETUP_SLACK_MARGIN = 0.3
 
 # ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The repair after global routing times the block on global-route
+# parasitics, which read about 0.6 ns worse than extraction, and its hold
+# buffers piled up at the SRAM and shadow pins until the incremental route
+# stopped (GRT-0232, run R04). Timing is repaired after the tree with margin
+# and on the routed block by the ECO stage instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ----------------------------------------------------------------------------
+# Routed-block ECO
+# ----------------------------------------------------------------------------
+
+# Repair on extracted parasitics after detailed routing, then route the
+# touched nets again. The margins are the sign-off limits plus a little, and
+# the RC scale follows the corners' distance from nominal extraction.
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco_route.tcl
+export DMS_ECO_RC_SCALE      = 0.11
+export DMS_ECO_SLEW_MARGIN   = 10
+export DMS_ECO_CAP_MARGIN    = 10
+export DMS_ECO_SETUP_MARGIN  = 0.05
+export DMS_ECO_HOLD_MARGIN   = 0.02
+export DMS_ECO_FILL_CELLS    = $(FILL_CELLS)
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -325,5 +325,13 @@ read_sdc $::env(DMS_FLOW_SDC)
 estimate_parasitics -placement
 
 repair_timing_helper
+
+# Chains of rebuffer cells are taken out, and setup is repaired again
+# without new buffers.
+source [file join [file dirname [info script]] buffer_chains.tcl]
+if {[remove_buffer_chains 3] > 0} {
+  estimate_parasitics -placement
+  repair_timing -setup -skip_buffering -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+}
 detailed_placement
 check_placement -verbose

@@ -37,13 +37,13 @@ STAGES = [
       "flow/tie_share.tcl"],
      ["Placement", "Repair margins"]),
     ("cts", "4_", "4_cts.odb",
-     ["flow/clock_tree.tcl", "flow/post_cts.tcl"],
+     ["flow/clock_tree.tcl", "flow/post_cts.tcl", "flow/buffer_chains.tcl"],
      ["Clock tree"]),
     ("route", "5_", "5_route.odb",
      ["flow/fastroute.tcl"],
-     ["Finish"]),
+     ["Routing", "Finish"]),
     ("finish", "6_", "6_final.gds",
-     ["flow/eco_route.tcl"],
+     ["flow/eco_route.tcl", "flow/buffer_chains.tcl"],
      ["Routed-block ECO"]),
 ]
 
