@@ -145,9 +145,10 @@ dict for {name record} $before {
 }
 # The router misreads the existing wires at macro pins and ports when it
 # routes again around them (DRT-1010, a non-orthogonal wire that is not in
-# the database), so every net at a macro or a port is routed again as well.
+# the database), so every net at a macro or a port is routed again as well,
+# the SRAM clock nets included.
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
   set outside [expr {[llength [$net getBTerms]] > 0}]
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {

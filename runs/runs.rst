@@ -21,4 +21,5 @@ R02b    e32d537   placement       -3.58      -414.9     -0.70      --          -
 R02c    e32d537   placement       -0.093     -0.377     -0.70      --          --     817,151
 R03     4a2cdd5   sign-off        -1.745     -135.4     -0.075     0           0      980,251
 R04     26e3f8e   global route    -0.172     -0.488     -0.699     stopped     --     --
+R05     2dcc50b   global route    -0.781     --         -0.053     0           --     --
 ======  ========  ==============  =========  =========  =========  ==========  =====  =============
