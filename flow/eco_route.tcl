@@ -86,12 +86,9 @@ foreach inst [$block getInsts] {
 }
 
 repair_design -slew_margin $::env(DMS_ECO_SLEW_MARGIN) -cap_margin $::env(DMS_ECO_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(DMS_ECO_SETUP_MARGIN) -repair_tns 100 \
-  -max_buffer_percent 5
-source [file join [file dirname [info script]] buffer_chains.tcl]
-if {[remove_buffer_chains 3] > 0} {
-  repair_timing -setup -skip_buffering -setup_margin $::env(DMS_ECO_SETUP_MARGIN) -repair_tns 100
-}
+# Setup is repaired without new buffers, which can string into chains, and
+# whose removal the incremental router cannot follow (GRT-0703).
+repair_timing -setup -skip_buffering -setup_margin $::env(DMS_ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(DMS_ECO_HOLD_MARGIN) -max_buffer_percent 5
 report_state "after repair, before routing"
 

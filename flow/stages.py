@@ -43,7 +43,7 @@ STAGES = [
      ["flow/fastroute.tcl"],
      ["Routing", "Finish"]),
     ("finish", "6_", "6_final.gds",
-     ["flow/eco_route.tcl", "flow/buffer_chains.tcl"],
+     ["flow/eco_route.tcl"],
      ["Routed-block ECO"]),
 ]
 
