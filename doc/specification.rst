@@ -507,3 +507,27 @@ between the domains at 2.5 ns of insertion. The crossing paths therefore
 carry 0.35 ns of setup and 0.15 ns of hold uncertainty, and their hold
 padding is part of the channel density budget together with the SRAM data
 inputs, which need up to 0.9 ns of hold at the slow corner.
+
+The core tree is built in two parts. A trunk of ``sg13g2_buf_16`` cells, at
+most 400 um apart, runs from the ``clk`` port along the south channel to the
+foot of the spine and up the spine to the middle channel row. There it
+branches up and down the spine alike, so that the top and bottom arms start
+at the same delay, and out along each of the three channel rows to the
+outer SRAM edges. The trunk nets are routed on Metal4 and Metal5 at double
+width and spacing. A tap buffer beside each trunk junction drives the
+register and SRAM clock pins nearest to it through a tree of at most eight
+sinks a buffer, the fanout limit of the cell library. Each clock gate hangs
+on the nearest junction that has room, the gates with the widest trees
+first. Once the trees are built, the inputs of the early branches are
+padded with delay cells until every branch arrives within 0.15 ns of the
+latest one at the slow corner.
+
+``axil_clk`` takes a trunk of the same cells and wire that runs 40 um beside
+the core trunk to the middle row and back, so its delay follows the core
+trunk at both corners. Its 163 registers hang on one tap at the foot of the
+spine, which is then padded to the mean arrival of the core tree.
+
+The trunk stages take about 0.13 ns each at the slow corner (run R05, on
+estimated parasitics). The farthest tap is reached about 1.4 ns after the
+port, and the trees under the taps add about 1.2 ns, which gives an
+insertion delay of about 2.7 ns against the 3.0 ns limit.
