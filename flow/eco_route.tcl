@@ -17,17 +17,17 @@ set block [ord::get_db_block]
 # The flow's extraction rules are nominal. The slow corner is timed with
 # resistance and capacitance scaled up and the fast corner scaled down, by
 # DMS_ECO_RC_SCALE, because sign-off extracts each corner at its own extreme.
+# adjust_rc scales only the resistance when it comes before the extraction,
+# so it follows it, and its factors count from the nominal extraction.
 proc extract_corners {} {
   set scale $::env(DMS_ECO_RC_SCALE)
   define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
   foreach corner {slow fast} factor [list [expr {1.0 + $scale}] [expr {1.0 - $scale}]] {
     adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef $::env(RESULTS_DIR)/5_4_eco_$corner.spef
     write_spef $spef
     read_spef -corner $corner $spef
-    adjust_rc -res_factor [expr {1.0 / $factor}] -cc_factor [expr {1.0 / $factor}] \
-      -gndc_factor [expr {1.0 / $factor}]
   }
 }
 
