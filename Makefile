@@ -75,3 +75,4 @@ signoff: finish
 	$(MAKE) --no-print-directory own-checks
 
 include checks/checks.mk
+include flow/handoff.mk

@@ -1,0 +1,225 @@
+#!/usr/bin/env python3
+# ============================================================================
+# handoff_check.py
+# Completeness and pin agreement of the hand-off views
+# ============================================================================
+
+import argparse
+import hashlib
+import re
+import sys
+from pathlib import Path
+
+DESIGN = "rgbw_demosaic"
+
+# Operating conditions of each corner: voltage (V), temperature (C)
+CORNERS = {
+    "slow": (1.08, 125.0),
+    "fast": (1.32, -40.0),
+    "typ":  (1.20, 25.0),
+}
+MODES = ("func", "shift")
+
+PIN_LAYERS = {"Metal2", "Metal3"}
+OBSTRUCTED = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"}
+CHIP_LAYER = "TopMetal2"
+
+
+def expand(name, msb, lsb):
+    if msb is None:
+        return [name]
+    low, high = sorted((int(msb), int(lsb)))
+    return [f"{name}[{bit}]" for bit in range(low, high + 1)]
+
+
+# ----------------------------------------------------------------------------
+# Readers
+# ----------------------------------------------------------------------------
+
+def netlist_ports(text):
+    match = re.search(rf"^module\s+{DESIGN}\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M)
+    if not match:
+        raise ValueError(f"no module {DESIGN}")
+    ports = set()
+    declaration = r"^\s*(?:input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);"
+    for msb, lsb, names in re.findall(declaration, match.group(2), re.M):
+        for name in names.split(","):
+            ports.update(expand(name.strip().lstrip("\\"), msb or None, lsb or None))
+    return ports
+
+
+def lef_macro(text):
+    match = re.search(rf"^MACRO\s+{DESIGN}\s*$(.*?)^END\s+{DESIGN}\s*$", text, re.S | re.M)
+    if not match:
+        raise ValueError(f"no MACRO {DESIGN}")
+    body = match.group(1)
+    signals = set()
+    pin_layers = set()
+    for name, pin in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
+        if not re.search(r"USE\s+(POWER|GROUND)", pin):
+            signals.add(name)
+            pin_layers.update(re.findall(r"LAYER\s+(\S+)", pin))
+    obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, re.S | re.M)
+    obstructed = set(re.findall(r"LAYER\s+(\S+)", obstruction.group(1))) if obstruction else set()
+    return signals, pin_layers, obstructed, CHIP_LAYER in re.findall(r"LAYER\s+(\S+)", body)
+
+
+def liberty_pins(text):
+    return set(re.findall(r'^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)', text, re.M))
+
+
+def liberty_conditions(text):
+    match = re.search(r"default_operating_conditions\s*:\s*\"?([^\";\s]+)", text)
+    if not match:
+        return None
+    name = re.escape(match.group(1))
+    group = re.search(rf'operating_conditions\s*\(\s*"?{name}"?\s*\)\s*\{{([^}}]*)\}}', text)
+    if not group:
+        return None
+    values = dict(re.findall(r"(\w+)\s*:\s*([-0-9.eE+]+)", group.group(1)))
+    return float(values.get("voltage", "nan")), float(values.get("temperature", "nan"))
+
+
+def spef_totals(path):
+    capacitance = 0.0
+    resistance = 0.0
+    section = None
+    with open(path, errors="replace") as spef:
+        header = spef.read(4096)
+        spef.seek(0)
+        for line in spef:
+            if line.startswith("*"):
+                word = line.split(maxsplit=1)[0]
+                if word == "*D_NET":
+                    capacitance += float(line.split()[2])
+                section = word
+            elif section == "*RES":
+                fields = line.split()
+                if len(fields) == 4:
+                    resistance += float(fields[3])
+    return header, capacitance, resistance
+
+
+def pin_order(text):
+    ports = set()
+    for line in text.splitlines():
+        if line.strip() and not line.startswith("#"):
+            edge, port = line.split()[:2]
+            if edge not in ("S", "E", "N", "W"):
+                raise ValueError(f"unknown edge in: {line}")
+            ports.add(port)
+    return ports
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Check the hand-off views of the routed block.")
+    parser.add_argument("folder", type=Path)
+    parser.add_argument("--rc-scale", type=float, required=True,
+                        help="R and C scale of the slow (+) and fast (-) SPEF against typical")
+    args = parser.parse_args()
+    folder = args.folder
+
+    views = [f"{DESIGN}.gds", f"{DESIGN}.lef", f"{DESIGN}.v", f"{DESIGN}.pins"]
+    views += [f"{DESIGN}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+    views += [f"{DESIGN}_{mode}.sdc" for mode in MODES]
+
+    failures = []
+    checked = 0
+
+    def check(condition, message):
+        nonlocal checked
+        checked += 1
+        if not condition:
+            failures.append(message)
+            print(f"FAIL {message}")
+
+    for name in views + ["MANIFEST"]:
+        path = folder / name
+        check(path.is_file() and path.stat().st_size > 0, f"{name} is missing or empty")
+    if failures:
+        print(f"handoff check: {checked - len(failures)} passed, {len(failures)} failed")
+        return 1
+
+    def read(name):
+        return (folder / name).read_text(errors="replace")
+
+    # Netlist ports are the reference for every other view
+    try:
+        ports = netlist_ports(read(f"{DESIGN}.v"))
+    except ValueError as error:
+        ports = set()
+        check(False, f"{DESIGN}.v: {error}")
+    check(len(ports) > 0, f"{DESIGN}.v: no ports found")
+
+    def compare(view, found):
+        missing = sorted(ports - found)
+        extra = sorted(found - ports)
+        check(not missing and not extra,
+              f"{view}: pins differ from the netlist ports, missing {missing[:8]}, extra {extra[:8]}")
+
+    try:
+        signals, pin_layers, obstructed, chip_layer = lef_macro(read(f"{DESIGN}.lef"))
+        compare(f"{DESIGN}.lef", signals)
+        check(pin_layers <= PIN_LAYERS, f"{DESIGN}.lef: signal pins on {sorted(pin_layers - PIN_LAYERS)}")
+        check(OBSTRUCTED <= obstructed, f"{DESIGN}.lef: no obstruction on {sorted(OBSTRUCTED - obstructed)}")
+        check(not chip_layer, f"{DESIGN}.lef: shapes on {CHIP_LAYER}, which is left to the chip")
+    except ValueError as error:
+        check(False, f"{DESIGN}.lef: {error}")
+
+    try:
+        compare(f"{DESIGN}.pins", pin_order(read(f"{DESIGN}.pins")))
+    except ValueError as error:
+        check(False, f"{DESIGN}.pins: {error}")
+
+    for corner, (voltage, temperature) in CORNERS.items():
+        name = f"{DESIGN}_{corner}.lib"
+        text = read(name)
+        compare(name, liberty_pins(text))
+        conditions = liberty_conditions(text)
+        check(conditions is not None
+              and abs(conditions[0] - voltage) < 1e-6 and abs(conditions[1] - temperature) < 1e-6,
+              f"{name}: operating conditions {conditions}, expected {voltage} V and {temperature} C")
+
+    # The slow and fast SPEF are the typical one scaled in R and C
+    totals = {}
+    for corner in CORNERS:
+        name = f"{DESIGN}_{corner}.spef"
+        header, capacitance, resistance = spef_totals(folder / name)
+        check(header.startswith("*SPEF") and f'*DESIGN "{DESIGN}"' in header and capacitance > 0 and resistance > 0,
+              f"{name}: not a SPEF of {DESIGN} with R and C")
+        totals[corner] = (capacitance, resistance)
+    for corner, factor in (("slow", 1 + args.rc_scale), ("fast", 1 - args.rc_scale)):
+        for index, quantity in enumerate(("capacitance", "resistance")):
+            ratio = totals[corner][index] / totals["typ"][index] if totals["typ"][index] else 0.0
+            check(abs(ratio - factor) < 0.002,
+                  f"{DESIGN}_{corner}.spef: total {quantity} is {ratio:.4f} of typical, expected {factor:.4f}")
+
+    # A mode's SDC must stand alone, without the sign-off procedures
+    for mode in MODES:
+        name = f"{DESIGN}_{mode}.sdc"
+        text = read(name)
+        check("create_clock" in text and not re.search(r"^\s*source\s", text, re.M),
+              f"{name}: no clock, or it sources another file")
+
+    listed = {}
+    for line in read("MANIFEST").splitlines():
+        fields = line.split(maxsplit=1)
+        check(len(fields) == 2 and re.fullmatch(r"[0-9a-f]{64}", fields[0]), f"MANIFEST: bad line {line!r}")
+        if len(fields) == 2:
+            listed[fields[1].lstrip("*")] = fields[0]
+    check(sorted(listed) == sorted(views), f"MANIFEST lists {sorted(listed)}")
+    for name, digest in listed.items():
+        if (folder / name).is_file():
+            actual = hashlib.sha256((folder / name).read_bytes()).hexdigest()
+            check(actual == digest, f"MANIFEST: sha256 of {name} differs")
+
+    print(f"handoff check: {checked - len(failures)} passed, {len(failures)} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
