@@ -184,6 +184,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # touched nets again. The margins are the sign-off limits plus a little, and
 # the RC scale follows the corners' distance from nominal extraction.
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco_route.tcl
+export DMS_ECO              ?= 1
 export DMS_ECO_RC_SCALE      = 0.11
 export DMS_ECO_SLEW_MARGIN   = 10
 export DMS_ECO_CAP_MARGIN    = 10

@@ -5,8 +5,16 @@
 
 # Sourced after the fill stage has copied the routed database (5_route.odb),
 # so the repaired database replaces 6_1_fill.odb. Every cell that the repair
-# leaves alone is locked, so only new and resized cells move, and only the
-# nets at their pins are routed again.
+# leaves alone is locked, so only new and resized cells move. The global
+# routes of the touched nets are updated incrementally, and then the whole
+# block is routed again in detail from the guides, because the detailed
+# router in a new session takes the wires that it reads back for obstacles
+# (over 500,000 shorts that did not converge on the R03 database).
+
+if {!$::env(DMS_ECO)} {
+  puts "ECO skipped: DMS_ECO is 0"
+  return
+}
 
 set block [ord::get_db_block]
 
@@ -47,26 +55,10 @@ read_sdc $::env(DMS_FLOW_SDC)
 set_propagated_clock [all_clocks]
 report_state "before repair"
 
-# ----------------------------------------------------------------------------
-# Snapshot
-# ----------------------------------------------------------------------------
-
-# Master, location, orientation and pin connections of every cell
-proc cell_record {inst} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      lappend pins [[$iterm getMTerm] getName] [$net getName]
-    }
-  }
-  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins
-}
-
+# Masters before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} continue
-  dict set before [$inst getName] [cell_record $inst]
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
 # ----------------------------------------------------------------------------
@@ -98,13 +90,10 @@ report_state "after repair, before routing"
 
 # Resized cells are unlocked with the new ones, since a larger master can
 # overlap its neighbours.
-set touched_nets [dict create]
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name]} {
-    if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
-  }
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
   incr changed
   $inst setPlacementStatus PLACED
 }
@@ -116,61 +105,21 @@ foreach name $locked {
     $inst setPlacementStatus PLACED
   }
 }
-
-# Nets of cells that are new, resized, moved, flipped, reconnected or removed
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} continue
-  set name [$inst getName]
-  set now [cell_record $inst]
-  if {[dict exists $before $name]} {
-    set old [dict get $before $name]
-    if {$old eq $now} continue
-    foreach {pin net_name} [lindex $old 3] {
-      dict set touched_nets $net_name 1
-    }
-  }
-  foreach {pin net_name} [lindex $now 3] {
-    dict set touched_nets $net_name 1
-  }
-}
-dict for {name record} $before {
-  if {[$block findInst $name] eq "NULL"} {
-    foreach {pin net_name} [lindex $record 3] {
-      dict set touched_nets $net_name 1
-    }
-  }
-}
-# The router misreads the existing wires at macro pins and ports when it
-# routes again around them (DRT-1010, a non-orthogonal wire that is not in
-# the database), so every net at a macro or a port is routed again as well,
-# the SRAM clock nets included.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-  set outside [expr {[llength [$net getBTerms]] > 0}]
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set outside 1
-    }
-  }
-  if {$outside} {
-    dict set touched_nets [$net getName] 1
-  }
-}
-puts "ECO cells new or resized: $changed, nets to route again: [dict size $touched_nets]"
+puts "ECO cells new or resized: $changed"
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-foreach net_name [dict keys $touched_nets] {
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} continue
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
