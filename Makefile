@@ -71,8 +71,10 @@ ci: test check-four-state place-check early
 # Full sign-off from a clean checkout: the layout, the sign-off command in
 # every mode, then the project's own checks on the same layout
 signoff: finish
-	signoff run signoff/rgbw_demosaic.toml -j $(NUM_CORES) --out build/signoff/rgbw_demosaic
-	$(MAKE) --no-print-directory own-checks
+	@status=0; \
+	signoff run signoff/rgbw_demosaic.toml -j $(NUM_CORES) --out build/signoff/rgbw_demosaic || status=1; \
+	$(MAKE) --no-print-directory own-checks CLOCK_SPEF_DIR=build/signoff/rgbw_demosaic/parasitics || status=1; \
+	exit $$status
 
 include checks/checks.mk
 include flow/handoff.mk
