@@ -142,6 +142,11 @@ export DMS_BALANCE_WINDOW     = 0.15
 export DMS_BALANCE_TOLERANCE  = 0.04
 export DMS_BALANCE_PASSES     = 12
 
+# Repair of long nets after the tree (um, percent)
+export DMS_MAX_WIRE_LENGTH    = 400
+export DMS_TREE_SLEW_MARGIN   = 60
+export DMS_TREE_CAP_MARGIN    = 60
+
 # CTS_ARGS replaces CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE, and the hook adds
 # the nets to build. Only the trunk carries a non-default rule.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 \
@@ -171,26 +176,26 @@ export SETUP_SLACK_MARGIN = 0.3
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # ----------------------------------------------------------------------------
-# Finish
-# ----------------------------------------------------------------------------
-
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-
-# ----------------------------------------------------------------------------
 # Routed-block ECO
 # ----------------------------------------------------------------------------
 
-# Repair on extracted parasitics after detailed routing, then route the
-# touched nets again. The margins are the sign-off limits plus a little, and
-# the RC scale follows the corners' distance from nominal extraction.
-export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco_route.tcl
+# Repair on extracted parasitics at the end of detailed routing, then route
+# the touched nets again in the same session. The margins are the sign-off
+# limits plus a little, and the RC scale follows the corners' distance from
+# nominal extraction.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco_route.tcl
 export DMS_ECO              ?= 1
 export DMS_ECO_RC_SCALE      = 0.11
 export DMS_ECO_SLEW_MARGIN   = 10
 export DMS_ECO_CAP_MARGIN    = 10
 export DMS_ECO_SETUP_MARGIN  = 0.05
 export DMS_ECO_HOLD_MARGIN   = 0.02
-export DMS_ECO_FILL_CELLS    = $(FILL_CELLS)
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # ----------------------------------------------------------------------------
 # Checks

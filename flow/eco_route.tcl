@@ -3,13 +3,12 @@
 # Timing and electrical repair on the routed block
 # ============================================================================
 
-# Sourced after the fill stage has copied the routed database (5_route.odb),
-# so the repaired database replaces 6_1_fill.odb. Every cell that the repair
-# leaves alone is locked, so only new and resized cells move. The global
-# routes of the touched nets are updated incrementally, and then the whole
-# block is routed again in detail from the guides, because the detailed
-# router in a new session takes the wires that it reads back for obstacles
-# (over 500,000 shorts that did not converge on the R03 database).
+# Sourced at the end of the detailed-routing stage, in the router's own
+# session. Run in a new session, the detailed router took the wires that it
+# read back for obstacles, and a full second route brought back the slews
+# that the repair had removed (run R06). Here the router keeps its state, so
+# its second call routes only the nets that the repair touched. Every cell
+# that the repair leaves alone is locked, so only new and resized cells move.
 
 if {!$::env(DMS_ECO)} {
   puts "ECO skipped: DMS_ECO is 0"
@@ -27,13 +26,13 @@ set block [ord::get_db_block]
 # DMS_ECO_RC_SCALE, because sign-off extracts each corner at its own extreme.
 # adjust_rc scales only the resistance when it comes before the extraction,
 # so it follows it, and its factors count from the nominal extraction.
-proc extract_corners {} {
+proc extract_corners {tag} {
   set scale $::env(DMS_ECO_RC_SCALE)
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   foreach corner {slow fast} factor [list [expr {1.0 + $scale}] [expr {1.0 - $scale}]] {
     adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-    set spef $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+    set spef $::env(RESULTS_DIR)/5_2_route_${tag}_$corner.spef
     write_spef $spef
     read_spef -corner $corner $spef
   }
@@ -47,7 +46,7 @@ proc report_state {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
 }
 
-extract_corners
+extract_corners before
 
 # Port budgets are taken from the routed tree, so the flow SDC is read again.
 set ::clock_tree_built 1
@@ -55,31 +54,26 @@ read_sdc $::env(DMS_FLOW_SDC)
 set_propagated_clock [all_clocks]
 report_state "before repair"
 
-# Masters before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-remove_fillers
-global_route -start_incremental
-
-set_dont_use $::env(DONT_USE_CELLS)
+set before [dict create]
 set locked {}
 foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked [$inst getName]
   }
 }
 
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+
 repair_design -slew_margin $::env(DMS_ECO_SLEW_MARGIN) -cap_margin $::env(DMS_ECO_CAP_MARGIN)
-# Setup is repaired without new buffers, which can string into chains, and
-# whose removal the incremental router cannot follow (GRT-0703).
+
+# Setup is repaired without new buffers, which can string into chains
 repair_timing -setup -skip_buffering -setup_margin $::env(DMS_ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(DMS_ECO_HOLD_MARGIN) -max_buffer_percent 5
 report_state "after repair, before routing"
@@ -112,37 +106,16 @@ puts "ECO cells new or resized: $changed"
 # ----------------------------------------------------------------------------
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+detailed_route {*}$::all_args
 
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-
-# Antenna repair, as in the routing stage
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route {*}$route_args
+  detailed_route {*}$::all_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-if {![design_is_routed]} {
-  utl::error FLW 951 "the ECO left unrouted nets"
-}
-
-filler_placement $::env(DMS_ECO_FILL_CELLS)
-check_placement
-global_connect
 
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
 
-extract_corners
+extract_corners after
 report_state "after routing"
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -324,6 +324,13 @@ puts "Clock padding cells: $::clock_pad_count"
 read_sdc $::env(DMS_FLOW_SDC)
 estimate_parasitics -placement
 
+# Long nets with small drivers came out of routing with about three times
+# their estimated capacitance and up to 4.3 ns of slew (run R06). Before the
+# last repair ahead of routing, every net is held to a wire length and to
+# slew and capacitance margins that cover that factor.
+repair_design -max_wire_length $::env(DMS_MAX_WIRE_LENGTH) \
+  -slew_margin $::env(DMS_TREE_SLEW_MARGIN) -cap_margin $::env(DMS_TREE_CAP_MARGIN)
+
 repair_timing_helper
 
 # Chains of rebuffer cells are taken out, and setup is repaired again

@@ -40,11 +40,11 @@ STAGES = [
      ["flow/clock_tree.tcl", "flow/post_cts.tcl", "flow/buffer_chains.tcl"],
      ["Clock tree"]),
     ("route", "5_", "5_route.odb",
-     ["flow/fastroute.tcl"],
-     ["Routing", "Finish"]),
+     ["flow/fastroute.tcl", "flow/eco_route.tcl"],
+     ["Routing", "Routed-block ECO", "Finish"]),
     ("finish", "6_", "6_final.gds",
-     ["flow/eco_route.tcl"],
-     ["Routed-block ECO"]),
+     [],
+     []),
 ]
 
 
