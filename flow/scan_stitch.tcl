@@ -208,13 +208,12 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {![string match scan_in* $name] && ![string match scan_out* $name]} continue
   set net [$bterm getNet]
-  set buffered 0
-  foreach iterm [$net getITerms] {
-    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-      set buffered 1
-    }
-  }
-  if {$buffered} continue
+
+  # Buffered only where a buffer is the one cell on the port's net. The last
+  # flip-flop of a chain can also drive a functional output's buffer.
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1
+      && [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
 
   set label [string map {[ _ ] ""} $name]
   set buffer [odb::dbInst_create $block $port_buffer "${label}_port_buffer"]

@@ -104,7 +104,7 @@ def stage_files(folders, prefix):
 def prepare(arguments):
     folders = [arguments.results, arguments.logs, arguments.reports]
     hashes = stage_hashes()
-    moment = time.time()
+    moment = time.time() - 2.0 * len(STAGES)
     kept = True
     for (name, prefix, marker, _, _), digest in zip(STAGES, hashes):
         stamp = os.path.join(arguments.stamps, name)
