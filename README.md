@@ -9,74 +9,83 @@ and white sums over a 5x5 window, and a per-pixel solver projects the result
 onto W = aR + bG + cB. Ten 512x64 SRAMs hold the raw and white lines.
 Registers sit behind AXI4-Lite.
 
-![Placed block](runs/layout.png)
+![Routed block](runs/layout.png)
 
-The picture is the placed block of run R02c: the west column of five SRAMs
+The picture is the routed block of run R06: the west column of five SRAMs
 holds the raw lines B1 to B5, the east column B6 and the white lines W1 to
 W4, and the logic fills the spine and the channels between them.
 
 ## Targets
 
 The table gives every target against the latest measured result and the run
-that measured it. R03 is the first routed layout and full sign-off run
-(`signoff run`, both modes). Nothing is signed off yet: the verdict of R03 is
-SIGNOFF FAIL, and every miss stands in `signoff/pending`.
+that measured it. R06 is the routed layout of the current flow and its full
+sign-off run (`make signoff`, both modes). Nothing is signed off yet: the
+verdict of R06 is SIGNOFF FAIL, and every miss stands in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, `func` | 8.47 ns, WNS >= 0 | -1.745 ns routed (296 endpoints); -0.093 ns placed | R03, R02c |
-| Register clock | 16.94 ns, `clk` / 2 | timed with the core clock, in the same figure | R03 |
-| Scan shift | 40 ns | setup met in `shift` at both corners | R03 |
-| Hold, every corner | >= 0 with 0.05 ns uncertainty | -0.075 ns on two scan-data paths | R03 |
-| Port budgets | in 3.4 ns, out 4.2 ns, AXI4-Lite 7.6 ns | sign-off `sdc`, `constrained` and `exceptions` pass | R03 |
-| Clock insertion | <= 3.0 ns | 3.522 ns (`checks/clock_tree`, estimated parasitics) | R03 |
-| Clock skew | <= 0.6 ns | 0.765 ns; `axil_clk` mean 2.28 ns early | R03 |
+| Core clock, slow corner, `func` | 8.47 ns, WNS >= 0 | -2.841 ns routed; +0.294 ns after the tree (estimate) | R06 |
+| Register clock | 16.94 ns, `clk` / 2 | timed with the core clock, in the same figure | R06 |
+| Scan shift | 40 ns | setup met in `shift` at both corners (+21.6 ns) | R06 |
+| Hold, every corner | >= 0 with 0.05 ns uncertainty | met, +0.010 ns at the fast corner | R06 |
+| Port budgets | in 3.4 ns, out 4.2 ns, AXI4-Lite 7.6 ns | sign-off `sdc`, `constrained` and `exceptions` pass | R06 |
+| Clock insertion | <= 3.0 ns | 3.115 ns (`checks/clock_tree.tcl`, sign-off SPEF) | R06 |
+| Clock skew | <= 0.6 ns | 0.677 ns; `axil_clk` mean 0.141 ns before the `clk` mean | R06 |
+| Clock-pin slew | <= 150 ps at typical | 164.7 ps on 5 of 6435 pins | R06 |
 | Outline | 3:2 from 50% utilization, fixed at RTL freeze | 2222.40 x 1481.76 um die, utilization 0.498 | R04 |
-| Pins, layers, macro orientation | requirements' edges, Metal1 to Metal5 | floorplan check passes | R04 |
-| Region density | <= 65% after repair | 0.48 placed; 0.822 after routing in a west channel | R03 |
-| Static IR drop | <= 3% on VDD and VSS | sign-off `ir` passes fed over the TopMetal1 pins; 0.55% / 0.53% fed at the chip straps (placed, typical, estimate) | R03, R04 |
+| Pins, layers, macro orientation | requirements' edges, Metal1 to Metal5 | floorplan check passes | R06 |
+| Region density | <= 65% after repair | 0.783 in west channel 2 after routing, four channels over | R06 |
+| Static IR drop | <= 3% on VDD and VSS | sign-off `ir` passes, fed at the chip's TopMetal2 strap points | R06 |
 | Power | -- | 131.1 mW on the sustained workload | R03 |
 | Throughput | >= 1.0 pixel per cycle | 1.000 (`bench_pixels_per_cycle`) | bench |
 | Latency | <= 4 lines + 40 cycles | 4 lines + 31 cycles (`bench_latency_over_four_lines`) | bench |
 | Size | about 30,000 cells, ceiling 60,000 | 35,158 cells at `WINDOW_COLS` = 5 | R01 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7% lines, 98.1% branches; 29 of 30 and 19 of 20 | CI |
-| DRC, LVS, antennas, routing | clean | all pass | R03 |
-| Equivalence, gate simulation | pass | both pass | R03 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7% lines, 98.1% branches; 29 of 30 and 19 of 20 | R06 |
+| Routing, DRC | clean | 9,730 routing and 49,519 DRC misses, minimum area after the ECO's second route | R06 |
+| LVS, antennas, gate simulation, equivalence to RTL | pass | pass | R06 |
+| Scan flush, four-state | pass | 8 chains flushed, no unknown control output | R06 |
 
 ## State
 
-The figures come from commit `4a2cdd5` (R03), from the placement and
-floorplan of commit `26e3f8e` (R04), and from the bench and CI runs on the
-current commit.
+The figures come from run R06, built on commit `ad65cad` (synthesis to the
+tree on `5cec03f`, which those stages share with it), and from the bench and
+CI runs on the current commit.
 
 RTL freeze: the RTL is frozen at commit `260d5de`. The synthesized
 standard-cell area with scan flip-flops is 764,042 um2, and 50% utilization
 at 3:2 gives a die of 2222.40 x 1481.76 um (3,293,044 um2), with a core of
-2182.08 x 1436.40 um inside a 20 um ring. The flow now fixes that die.
+2182.08 x 1436.40 um inside a 20 um ring. The flow fixes that die.
 A later RTL change needs a reason from a report, a review or a failing test.
+The reports since have called for none: the reciprocal stage that missed
+setup after the tree was held by a chain of repair buffers (run R05).
 
 Closed: the specification and interface description, the reference model,
 the full RTL, the self-checking bench with twelve runs that all pass on the
 RTL and on both netlists, coverage and mutants, the constraints of both
-modes, the floorplan, pins, scan chains and power grid, and a routed layout
-with GDS that passes DRC, LVS, routing, antenna, equivalence, gate
-simulation and IR drop.
+modes, the floorplan, pins, scan chains and power grid, the project's clock
+trunk with `axil_clk` balanced to the core tree, a routed layout of the
+frozen RTL with GDS that passes LVS, gate simulation, equivalence, IR drop,
+power, the scan flush and the four-state check, and the hand-off views
+(`make handoff`).
 
-Open (each in `signoff/pending`): setup and electrical misses after routing
-(no post-route ECO stage yet); the stock clock tree, which misses insertion,
-skew and the `axil_clk` balance; channel density after routing; the
-current flow, which stops in global routing after its timing repair (R04),
-so that R03 stays the best routed layout and its layout is older than the
-frozen RTL; the run record `runs/signoff.csv`. The cell count is above the
-planned 30,000 (R01), and 0.76 mm2 of cells make the outline larger than
-the plan's estimate.
+Open (each in `signoff/pending`): setup and slew after routing on about 50
+long nets with small drivers, which the estimate before routing passed;
+routing rule misses left by R06's ECO, whose second detailed route ran in a
+new session; clock
+insertion and skew, which the second route lengthened; clock-pin slew on
+five pins; channel density after routing; the run record
+`runs/signoff.csv`. The cell count is above the planned 30,000 (R01), and
+0.76 mm2 of cells make the outline larger than the plan's estimate.
 
 Known weaknesses: three mutants survive (the SRAM read enable during a
 write, the reset of one W buffer's group position, and the preload term of
 one east-edge flag), and no bench run can see them; the four-state check
 simulates the RTL as Yosys elaborates it, because Icarus cannot elaborate
-part-selects of indexed packed arrays; `make signoff` fails while the
-own clock and density checks miss.
+part-selects of indexed packed arrays; the ECO's parasitics are the flow's
+extraction scaled by 1.11 and 0.89, an estimate of sign-off's; `make
+signoff` fails while any of these misses stands. Since R06 the ECO runs
+inside the routing session and the tree step buffers long nets (commit
+`6a1e146`); no sign-off run has judged that flow yet.
 
 ## Layout of the repository
 
@@ -88,7 +97,7 @@ own clock and density checks miss.
 | `tb/` | Self-checking top-level testbench |
 | `tests/cases/` | Generated stimulus and expected output of the twelve bench runs |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
-| `flow/` | OpenROAD-flow-scripts settings and the project's hooks |
+| `flow/` | OpenROAD-flow-scripts settings, the project's hooks, the ECO stage and the hand-off views |
 | `signoff/` | Sign-off configuration and the specification's limits |
 | `runs/` | Run table and run records |
 
@@ -107,4 +116,9 @@ floorplan and scan check on the placed database, and `signoff run --early` on
 it. `make place` runs the flow to placement alone, and `make test` the model
 and bench checks alone. `make signoff` rebuilds the layout to GDS, runs the
 sign-off command in both modes and then the project's own checks
-(`make own-checks`); it takes hours and runs outside CI.
+(`make own-checks`); it takes about two and a half hours and runs outside
+CI. Flow stages are redone when the content of their inputs changes
+(`flow/stages.py`), so a change to a late hook reruns the flow from that
+stage. `make finish handoff` writes the hand-off views (GDS, LEF, Liberty
+at three corners, netlist, SPEF, SDC by mode and the pin order) into
+`build/handoff`.
