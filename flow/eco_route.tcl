@@ -24,17 +24,20 @@ set block [ord::get_db_block]
 # The flow's extraction rules are nominal. The slow corner is timed with
 # resistance and capacitance scaled up and the fast corner scaled down, by
 # DMS_ECO_RC_SCALE, because sign-off extracts each corner at its own extreme.
-# adjust_rc scales only the resistance when it comes before the extraction,
-# so it follows it, and its factors count from the nominal extraction.
+# The extraction runs on a copy of the database in a session of its own.
+set ::eco_extract_script [file join [file dirname [info script]] eco_extract.tcl]
+
 proc extract_corners {tag} {
-  set scale $::env(DMS_ECO_RC_SCALE)
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  foreach corner {slow fast} factor [list [expr {1.0 + $scale}] [expr {1.0 - $scale}]] {
-    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-    set spef $::env(RESULTS_DIR)/5_2_route_${tag}_$corner.spef
-    write_spef $spef
-    read_spef -corner $corner $spef
+  set copy $::env(RESULTS_DIR)/5_2_route_$tag.odb
+  set spef $::env(RESULTS_DIR)/5_2_route_$tag
+  write_db $copy
+  set ::env(DMS_EXTRACT_DB)   $copy
+  set ::env(DMS_EXTRACT_SPEF) $spef
+  exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    $::eco_extract_script >@ stdout 2>@ stderr
+  file delete $copy
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${spef}_$corner.spef
   }
 }
 

@@ -40,7 +40,7 @@ STAGES = [
      ["flow/clock_tree.tcl", "flow/post_cts.tcl", "flow/buffer_chains.tcl"],
      ["Clock tree"]),
     ("route", "5_", "5_route.odb",
-     ["flow/fastroute.tcl", "flow/eco_route.tcl"],
+     ["flow/fastroute.tcl", "flow/eco_route.tcl", "flow/eco_extract.tcl"],
      ["Routing", "Routed-block ECO", "Finish"]),
     ("finish", "6_", "6_final.gds",
      [],
