@@ -11,45 +11,45 @@ Registers sit behind AXI4-Lite.
 
 ![Routed block](runs/layout.png)
 
-The picture is the routed block of run R06: the west column of five SRAMs
+The picture is the routed block of run R07: the west column of five SRAMs
 holds the raw lines B1 to B5, the east column B6 and the white lines W1 to
 W4, and the logic fills the spine and the channels between them.
 
 ## Targets
 
 The table gives every target against the latest measured result and the run
-that measured it. R06 is the routed layout of the current flow and its full
-sign-off run (`make signoff`, both modes). Nothing is signed off yet: the
-verdict of R06 is SIGNOFF FAIL, and every miss stands in `signoff/pending`.
+that measured it. R07 is the latest routed layout with a full sign-off run
+(`make signoff`, both modes). Nothing is signed off yet: the verdict of R07
+is SIGNOFF FAIL, and every miss stands in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, `func` | 8.47 ns, WNS >= 0 | -2.841 ns routed; +0.294 ns after the tree (estimate) | R06 |
-| Register clock | 16.94 ns, `clk` / 2 | timed with the core clock, in the same figure | R06 |
-| Scan shift | 40 ns | setup met in `shift` at both corners (+21.6 ns) | R06 |
-| Hold, every corner | >= 0 with 0.05 ns uncertainty | met, +0.010 ns at the fast corner | R06 |
-| Port budgets | in 3.4 ns, out 4.2 ns, AXI4-Lite 7.6 ns | sign-off `sdc`, `constrained` and `exceptions` pass | R06 |
-| Clock insertion | <= 3.0 ns | 3.115 ns (`checks/clock_tree.tcl`, sign-off SPEF) | R06 |
-| Clock skew | <= 0.6 ns | 0.677 ns; `axil_clk` mean 0.141 ns before the `clk` mean | R06 |
-| Clock-pin slew | <= 150 ps at typical | 164.7 ps on 5 of 6435 pins | R06 |
+| Core clock, slow corner, `func` | 8.47 ns, WNS >= 0 | -0.507 ns on 44 endpoints | R07 |
+| Register clock | 16.94 ns, `clk` / 2 | timed with the core clock, in the same figure | R07 |
+| Scan shift | 40 ns | setup met in `shift` at both corners (+21.7 ns) | R07 |
+| Hold, every corner | >= 0 with 0.05 ns uncertainty | met, +0.006 ns at the fast corner | R07 |
+| Port budgets | in 3.4 ns, out 4.2 ns, AXI4-Lite 7.6 ns | sign-off `sdc`, `constrained` and `exceptions` pass | R07 |
+| Slew, capacitance | library limits | 2 pins over in slew, 7 in capacitance | R07 |
+| Clock insertion | <= 3.0 ns | 3.005 ns (`checks/clock_tree.tcl`, sign-off SPEF) | R07 |
+| Clock skew | <= 0.6 ns | 0.595 ns; `axil_clk` mean 0.125 ns before the `clk` mean | R07 |
+| Clock-pin slew | <= 150 ps at typical | 250.9 ps on 5 of 6435 pins | R07 |
 | Outline | 3:2 from 50% utilization, fixed at RTL freeze | 2222.40 x 1481.76 um die, utilization 0.498 | R04 |
-| Pins, layers, macro orientation | requirements' edges, Metal1 to Metal5 | floorplan check passes | R06 |
-| Region density | <= 65% after repair | 0.783 in west channel 2 after routing, four channels over | R06 |
-| Static IR drop | <= 3% on VDD and VSS | sign-off `ir` passes, fed at the chip's TopMetal2 strap points | R06 |
-| Power | -- | 131.1 mW on the sustained workload | R03 |
+| Pins, layers, macro orientation | requirements' edges, Metal1 to Metal5 | floorplan check passes | R07 |
+| Region density | <= 65% after repair | 0.829 in west channel 2 after routing, five channels over | R07 |
+| Static IR drop | <= 3% on VDD and VSS | 0.15% (1.85 mV), fed at the chip's TopMetal2 strap points | R07 |
+| Power | -- | 125.8 mW on the sustained workload, 51.3 mW of it in the clock | R07 |
 | Throughput | >= 1.0 pixel per cycle | 1.000 (`bench_pixels_per_cycle`) | bench |
 | Latency | <= 4 lines + 40 cycles | 4 lines + 31 cycles (`bench_latency_over_four_lines`) | bench |
 | Size | about 30,000 cells, ceiling 60,000 | 35,158 cells at `WINDOW_COLS` = 5 | R01 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7% lines, 98.1% branches; 29 of 30 and 19 of 20 | R06 |
-| Routing, DRC | clean | 9,730 routing and 49,519 DRC misses, minimum area after the ECO's second route | R06 |
-| LVS, antennas, gate simulation, equivalence to RTL | pass | pass | R06 |
-| Scan flush, four-state | pass | 8 chains flushed, no unknown control output | R06 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7% lines, 98.1% branches; 29 of 30 and 19 of 20 | R07 |
+| Routing, DRC | clean | about 9,900 routing and 51,500 DRC minimum-area misses | R07 |
+| LVS, antennas, gate simulation, equivalence to RTL | pass | pass | R07 |
+| Scan flush, four-state | pass | 8 chains flushed, no unknown control output | R07 |
 
 ## State
 
-The figures come from run R06, built on commit `ad65cad` (synthesis to the
-tree on `5cec03f`, which those stages share with it), and from the bench and
-CI runs on the current commit.
+The figures come from run R07, built on commit `2edf82c`, and from the
+bench and CI runs on the current commit.
 
 RTL freeze: the RTL is frozen at commit `260d5de`. The synthesized
 standard-cell area with scan flip-flops is 764,042 um2, and 50% utilization
@@ -64,18 +64,18 @@ the full RTL, the self-checking bench with twelve runs that all pass on the
 RTL and on both netlists, coverage and mutants, the constraints of both
 modes, the floorplan, pins, scan chains and power grid, the project's clock
 trunk with `axil_clk` balanced to the core tree, a routed layout of the
-frozen RTL with GDS that passes LVS, gate simulation, equivalence, IR drop,
-power, the scan flush and the four-state check, and the hand-off views
-(`make handoff`).
+frozen RTL with GDS that passes LVS, antennas, gate simulation,
+equivalence, IR drop, power, the scan flush and the four-state check, and
+the hand-off views (`make handoff`).
 
-Open (each in `signoff/pending`): setup and slew after routing on about 50
-long nets with small drivers, which the estimate before routing passed;
-routing rule misses left by R06's ECO, whose second detailed route ran in a
-new session; clock
-insertion and skew, which the second route lengthened; clock-pin slew on
-five pins; channel density after routing; the run record
-`runs/signoff.csv`. The cell count is above the planned 30,000 (R01), and
-0.76 mm2 of cells make the outline larger than the plan's estimate.
+Open (each in `signoff/pending`): setup by 0.507 ns and a few slew and
+capacitance misses after the ECO; routing and DRC minimum-area misses,
+which came from extracting the routed database in the ECO session (the
+flow now extracts a copy, commit `07c96d1`, not yet judged by a full
+sign-off run); clock insertion 5 ps over and clock-pin slew on five pins;
+channel density after routing; the run record `runs/signoff.csv`. The cell
+count is above the planned 30,000 (R01), and 0.76 mm2 of cells make the
+outline larger than the plan's estimate.
 
 Known weaknesses: three mutants survive (the SRAM read enable during a
 write, the reset of one W buffer's group position, and the preload term of
@@ -83,9 +83,7 @@ one east-edge flag), and no bench run can see them; the four-state check
 simulates the RTL as Yosys elaborates it, because Icarus cannot elaborate
 part-selects of indexed packed arrays; the ECO's parasitics are the flow's
 extraction scaled by 1.11 and 0.89, an estimate of sign-off's; `make
-signoff` fails while any of these misses stands. Since R06 the ECO runs
-inside the routing session and the tree step buffers long nets (commit
-`6a1e146`); no sign-off run has judged that flow yet.
+signoff` fails while any of these misses stands.
 
 ## Layout of the repository
 
