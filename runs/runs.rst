@@ -24,4 +24,5 @@ R04     26e3f8e   global route    -0.172     -0.488     -0.699     stopped     -
 R05     2dcc50b   global route    -0.781     --         -0.053     0           --     --
 R06     ad65cad   sign-off        -2.841     -20.48     +0.010     0           9730   946,540
 R07     2edf82c   sign-off        -0.507     -6.26      +0.006     0           9875   971,339
+R08     07c96d1   sign-off        -0.507     -6.26      +0.006     0           0      971,339
 ======  ========  ==============  =========  =========  =========  ==========  =====  =============

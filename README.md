@@ -11,44 +11,46 @@ Registers sit behind AXI4-Lite.
 
 ![Routed block](runs/layout.png)
 
-The picture is the routed block of run R07: the west column of five SRAMs
+The picture is the routed block of run R08: the west column of five SRAMs
 holds the raw lines B1 to B5, the east column B6 and the white lines W1 to
 W4, and the logic fills the spine and the channels between them.
 
 ## Targets
 
 The table gives every target against the latest measured result and the run
-that measured it. R07 is the latest routed layout with a full sign-off run
-(`make signoff`, both modes). Nothing is signed off yet: the verdict of R07
-is SIGNOFF FAIL, and every miss stands in `signoff/pending`.
+that measured it. R08 is the latest routed layout with a full sign-off run
+(`make signoff`, both modes). Nothing is signed off yet: R08 misses setup,
+electrical and clock items, which stand in `signoff/pending`, and the
+project's clock and density checks.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, `func` | 8.47 ns, WNS >= 0 | -0.507 ns on 44 endpoints | R07 |
-| Register clock | 16.94 ns, `clk` / 2 | timed with the core clock, in the same figure | R07 |
-| Scan shift | 40 ns | setup met in `shift` at both corners (+21.7 ns) | R07 |
-| Hold, every corner | >= 0 with 0.05 ns uncertainty | met, +0.006 ns at the fast corner | R07 |
-| Port budgets | in 3.4 ns, out 4.2 ns, AXI4-Lite 7.6 ns | sign-off `sdc`, `constrained` and `exceptions` pass | R07 |
-| Slew, capacitance | library limits | 2 pins over in slew, 7 in capacitance | R07 |
-| Clock insertion | <= 3.0 ns | 3.005 ns (`checks/clock_tree.tcl`, sign-off SPEF) | R07 |
-| Clock skew | <= 0.6 ns | 0.595 ns; `axil_clk` mean 0.125 ns before the `clk` mean | R07 |
-| Clock-pin slew | <= 150 ps at typical | 250.9 ps on 5 of 6435 pins | R07 |
+| Core clock, slow corner, `func` | 8.47 ns, WNS >= 0 | -0.507 ns on 44 endpoints | R08 |
+| Register clock | 16.94 ns, `clk` / 2 | timed with the core clock, in the same figure | R08 |
+| Scan shift | 40 ns | setup met in `shift` at both corners (+21.7 ns) | R08 |
+| Hold, every corner | >= 0 with 0.05 ns uncertainty | met, +0.006 ns at the fast corner | R08 |
+| Port budgets | in 3.4 ns, out 4.2 ns, AXI4-Lite 7.6 ns | sign-off `sdc`, `constrained` and `exceptions` pass | R08 |
+| Slew, capacitance | library limits | 2 pins over in slew, 7 in capacitance | R08 |
+| Clock insertion | <= 3.0 ns | 3.005 ns (`checks/clock_tree.tcl`, sign-off SPEF) | R08 |
+| Clock skew | <= 0.6 ns | 0.595 ns; `axil_clk` mean 0.125 ns before the `clk` mean | R08 |
+| Clock-pin slew | <= 150 ps at typical | 250.9 ps on 5 of 6435 pins | R08 |
 | Outline | 3:2 from 50% utilization, fixed at RTL freeze | 2222.40 x 1481.76 um die, utilization 0.498 | R04 |
-| Pins, layers, macro orientation | requirements' edges, Metal1 to Metal5 | floorplan check passes | R07 |
-| Region density | <= 65% after repair | 0.829 in west channel 2 after routing, five channels over | R07 |
-| Static IR drop | <= 3% on VDD and VSS | 0.15% (1.85 mV), fed at the chip's TopMetal2 strap points | R07 |
-| Power | -- | 125.8 mW on the sustained workload, 51.3 mW of it in the clock | R07 |
+| Pins, layers, macro orientation | requirements' edges, Metal1 to Metal5 | floorplan check passes | R08 |
+| Region density | <= 65% after repair | 0.829 in west channel 2 after routing, five channels over | R08 |
+| Static IR drop | <= 3% on VDD and VSS | 0.15% (1.85 mV), fed at the chip's TopMetal2 strap points | R08 |
+| Power | -- | 125.8 mW on the sustained workload, 51.3 mW of it in the clock | R08 |
 | Throughput | >= 1.0 pixel per cycle | 1.000 (`bench_pixels_per_cycle`) | bench |
 | Latency | <= 4 lines + 40 cycles | 4 lines + 31 cycles (`bench_latency_over_four_lines`) | bench |
 | Size | about 30,000 cells, ceiling 60,000 | 35,158 cells at `WINDOW_COLS` = 5 | R01 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7% lines, 98.1% branches; 29 of 30 and 19 of 20 | R07 |
-| Routing, DRC | clean | about 9,900 routing and 51,500 DRC minimum-area misses | R07 |
-| LVS, antennas, gate simulation, equivalence to RTL | pass | pass | R07 |
-| Scan flush, four-state | pass | 8 chains flushed, no unknown control output | R07 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7% lines, 98.1% branches; 29 of 30 and 19 of 20 | R08 |
+| Routing, DRC, LVS, antennas | clean | pass | R08 |
+| Gate simulation, equivalence to RTL | pass | pass | R08 |
+| Scan flush, four-state | pass | 8 chains flushed, no unknown control output | R08 |
 
 ## State
 
-The figures come from run R07, built on commit `2edf82c`, and from the
+The figures come from run R08, built on commit `07c96d1` (from the R07
+build folder, whose stages up to the clock tree it shares), and from the
 bench and CI runs on the current commit.
 
 RTL freeze: the RTL is frozen at commit `260d5de`. The synthesized
@@ -64,15 +66,13 @@ the full RTL, the self-checking bench with twelve runs that all pass on the
 RTL and on both netlists, coverage and mutants, the constraints of both
 modes, the floorplan, pins, scan chains and power grid, the project's clock
 trunk with `axil_clk` balanced to the core tree, a routed layout of the
-frozen RTL with GDS that passes LVS, antennas, gate simulation,
-equivalence, IR drop, power, the scan flush and the four-state check, and
-the hand-off views (`make handoff`).
+frozen RTL with GDS that passes DRC, LVS, routing, antennas, gate
+simulation, equivalence, IR drop, power, the scan flush and the four-state
+check, and the hand-off views (`make handoff`).
 
 Open (each in `signoff/pending`): setup by 0.507 ns and a few slew and
-capacitance misses after the ECO; routing and DRC minimum-area misses,
-which came from extracting the routed database in the ECO session (the
-flow now extracts a copy, commit `07c96d1`, not yet judged by a full
-sign-off run); clock insertion 5 ps over and clock-pin slew on five pins;
+capacitance misses after the ECO; clock insertion 5 ps over and clock-pin
+slew on five pins;
 channel density after routing; the run record `runs/signoff.csv`. The cell
 count is above the planned 30,000 (R01), and 0.76 mm2 of cells make the
 outline larger than the plan's estimate.
