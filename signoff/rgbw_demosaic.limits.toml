@@ -79,3 +79,22 @@ min    = 1.0
 [[goal]]
 figure = "bench_latency_over_four_lines"
 max    = 40
+
+# ----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze from 50% utilization at 3:2
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 3293063
+max    = 3293064
+
+[[goal]]
+figure = "die_width_um"
+min    = 2222.39
+max    = 2222.41
+
+[[goal]]
+figure = "die_height_um"
+min    = 1481.75
+max    = 1481.77
