@@ -118,8 +118,8 @@ def pin_order(text):
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views of the routed block.")
     parser.add_argument("folder", type=Path)
-    parser.add_argument("--rc-scale", type=float, required=True,
-                        help="R and C scale of the slow (+) and fast (-) SPEF against typical")
+    parser.add_argument("--c-scale", type=float, required=True,
+                        help="C scale of the slow (+) and fast (-) SPEF against typical")
     args = parser.parse_args()
     folder = args.folder
 
@@ -184,7 +184,7 @@ def main():
               and abs(conditions[0] - voltage) < 1e-6 and abs(conditions[1] - temperature) < 1e-6,
               f"{name}: operating conditions {conditions}, expected {voltage} V and {temperature} C")
 
-    # The slow and fast SPEF are the typical one scaled in R and C
+    # The slow and fast SPEF are the typical one scaled in C, with R kept
     totals = {}
     for corner in CORNERS:
         name = f"{DESIGN}_{corner}.spef"
@@ -192,8 +192,10 @@ def main():
         check(header.startswith("*SPEF") and f'*DESIGN "{DESIGN}"' in header and capacitance > 0 and resistance > 0,
               f"{name}: not a SPEF of {DESIGN} with R and C")
         totals[corner] = (capacitance, resistance)
-    for corner, factor in (("slow", 1 + args.rc_scale), ("fast", 1 - args.rc_scale)):
+    for corner, factor in (("slow", 1 + args.c_scale), ("fast", 1 - args.c_scale)):
         for index, quantity in enumerate(("capacitance", "resistance")):
+            if quantity == "resistance":
+                factor = 1.0
             ratio = totals[corner][index] / totals["typ"][index] if totals["typ"][index] else 0.0
             check(abs(ratio - factor) < 0.002,
                   f"{DESIGN}_{corner}.spef: total {quantity} is {ratio:.4f} of typical, expected {factor:.4f}")

@@ -239,13 +239,18 @@ foreach junction $::clock_junctions {
   }
 }
 
-# Registers and SRAMs
+# Registers on the taps
 set gates {}
+set srams {}
 set loads [dict create]
 foreach iterm $core_sinks {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] eq $::env(DMS_CLOCK_GATE)} {
     lappend gates [list $iterm [dict get $gate_spans [$inst getName]]]
+    continue
+  }
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams $iterm
     continue
   }
   set net [lindex [nearest $::clock_taps {*}[sink_location $iterm]] 0]
@@ -274,6 +279,13 @@ foreach gate [lsort -real -decreasing -index 1 $gates] {
   $iterm connect [lindex $junction 0]
 }
 
+# The SRAMs hang on the nearest junction with room, ahead of the tap trees,
+# so that the balance can clock them a little before the registers.
+foreach iterm $srams {
+  set junction [nearest $::clock_junctions {*}[sink_location $iterm] $::env(DMS_TRUNK_FANOUT)]
+  $iterm connect [lindex $junction 0]
+}
+
 # Trunk cells left without a load
 set pruned 1
 while {$pruned} {
@@ -291,8 +303,8 @@ while {$pruned} {
   set ::clock_trunk_nets $kept
 }
 
-puts [format "Core trunk: %d cells, %d taps, %d clock gates, spine at x %.1f um" \
-        [llength $::clock_trunk_nets] [llength $tap_nets] [llength $gates] $spine_x]
+puts [format "Core trunk: %d cells, %d taps, %d clock gates, %d SRAMs, spine at x %.1f um" \
+        [llength $::clock_trunk_nets] [llength $tap_nets] [llength $gates] [llength $srams] $spine_x]
 
 # ============================================================================
 # Register clock trunk

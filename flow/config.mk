@@ -97,6 +97,9 @@ export DMS_REGION_DENSITY   = 0.60
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# Wire RC fitted to sign-off extraction, read by every stage
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -113,8 +116,10 @@ export DMS_TIE_CELLS                = sg13g2_tiehi sg13g2_tielo
 export PLACE_DENSITY          = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 
-# Timing-driven placement is off while scan is in the netlist on this kit.
-export GPL_TIMING_DRIVEN      = 0
+# Timing-driven placement keeps the buffers of its own repair, which cut
+# the resize step's buffers from 3,984 to 251 and the fanout misses from 707
+# to 89 (run R09).
+export GPL_TIMING_DRIVEN      = 1
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -142,15 +147,23 @@ export DMS_BALANCE_WINDOW     = 0.15
 export DMS_BALANCE_TOLERANCE  = 0.04
 export DMS_BALANCE_PASSES     = 12
 
+# SRAM clock pins ahead of the registers' window (ns). The write data to
+# the SRAMs needs less hold padding, and the read path gains the same.
+export DMS_SRAM_CLOCK_ADVANCE = 0.15
+
 # Repair of long nets after the tree (um, percent)
 export DMS_MAX_WIRE_LENGTH    = 400
 export DMS_TREE_SLEW_MARGIN   = 60
 export DMS_TREE_CAP_MARGIN    = 60
 
 # CTS_ARGS replaces CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE, and the hook adds
-# the nets to build. Only the trunk carries a non-default rule.
+# the nets to build. Only the trunk carries a non-default rule. Left to
+# itself the tree builder used sg13g2_buf_16 for all 1,900 of its buffers
+# and added 742 dummy loads, 102,000 um2 of clock cells in all (run R08).
+# Below the taps it takes the mid-size buffers and no dummy loads.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 \
-                  -distance_between_buffers 300 -repair_clock_nets -apply_ndr none
+                  -distance_between_buffers 300 -repair_clock_nets -apply_ndr none \
+                  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -dont_use_dummy_load
 
 # ----------------------------------------------------------------------------
 # Repair margins
@@ -181,15 +194,21 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # Repair on extracted parasitics at the end of detailed routing, then route
 # the touched nets again in the same session. The margins are the sign-off
-# limits plus a little, and the RC scale follows the corners' distance from
-# nominal extraction.
+# limits plus a little. Sign-off's corners scale the nominal extraction's
+# capacitance by 1.12 and 0.88 and keep its resistance (run R09).
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco_route.tcl
 export DMS_ECO              ?= 1
-export DMS_ECO_RC_SCALE      = 0.11
+export DMS_ECO_C_SCALE       = 0.12
 export DMS_ECO_SLEW_MARGIN   = 10
 export DMS_ECO_CAP_MARGIN    = 10
 export DMS_ECO_SETUP_MARGIN  = 0.05
 export DMS_ECO_HOLD_MARGIN   = 0.02
+
+# Clock window above the median arrival of clk (ns), and the re-check of
+# slew and capacitance after the ECO's route
+export DMS_ECO_CLOCK_WINDOW  = 0.3
+export DMS_ECO_CHECK_ROUNDS  = 2
+export DMS_ECO_DRIVE_BUFFER  = sg13g2_buf_8
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -14,8 +14,8 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 
 # adjust_rc scales only the resistance when it comes before the extraction,
 # so it follows it, and its factors count from the nominal extraction.
-set scale $::env(DMS_ECO_RC_SCALE)
+set scale $::env(DMS_ECO_C_SCALE)
 foreach corner {slow fast} factor [list [expr {1.0 + $scale}] [expr {1.0 - $scale}]] {
-  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
   write_spef $::env(DMS_EXTRACT_SPEF)_$corner.spef
 }

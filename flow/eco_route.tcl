@@ -21,9 +21,10 @@ set block [ord::get_db_block]
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The flow's extraction rules are nominal. The slow corner is timed with
-# resistance and capacitance scaled up and the fast corner scaled down, by
-# DMS_ECO_RC_SCALE, because sign-off extracts each corner at its own extreme.
+# The flow's extraction rules are nominal and give sign-off's typical SPEF
+# net for net. Sign-off's slow and fast corners scale its capacitance by
+# 1 + DMS_ECO_C_SCALE and 1 - DMS_ECO_C_SCALE and keep its resistance
+# (run R09), and the ECO does the same.
 # The extraction runs on a copy of the database in a session of its own.
 set ::eco_extract_script [file join [file dirname [info script]] eco_extract.tcl]
 
@@ -74,6 +75,45 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
+# ----------------------------------------------------------------------------
+# Clock balance on extraction
+# ----------------------------------------------------------------------------
+
+# The tree was balanced on estimates, and once routed a few branches arrive
+# late (33 solver pins set the insertion at 3.005 ns in run R08). Padding is
+# taken out above the late branches and put in above the early ones, on the
+# extracted arrivals, into a window above the median arrival of clk.
+set ::clock_wire_models   {}
+set ::clock_pad_prefix    clock_eco_pad
+set ::clock_macro_advance $::env(DMS_SRAM_CLOCK_ADVANCE)
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+unset_timing_derate
+set branches [clock_branches clk]
+set values   [lsort -real [dict values [sink_arrivals $branches]]]
+set target   [expr {[lindex $values [expr {[llength $values] / 2}]] + $::env(DMS_ECO_CLOCK_WINDOW) / 2}]
+report_clock clk [sink_arrivals $branches]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set trimmed  [trim_pass $branches [sink_arrivals $branches] $target $::env(DMS_ECO_CLOCK_WINDOW)]
+  set branches [clock_branches clk]
+  set padded   [balance_pass $branches [sink_arrivals $branches] $target $::env(DMS_ECO_CLOCK_WINDOW)]
+  set branches [clock_branches clk]
+  puts "ECO clock pass $pass: $trimmed padding cells removed, $padded branches padded"
+  report_clock clk [sink_arrivals $branches]
+  if {!$trimmed && !$padded} break
+}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [string match clock_eco_pad* [$net getName]]} {
+    $net setNonDefaultRule NULL
+  }
+}
+read_sdc $::env(DMS_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Data repair
+# ----------------------------------------------------------------------------
+
 repair_design -slew_margin $::env(DMS_ECO_SLEW_MARGIN) -cap_margin $::env(DMS_ECO_CAP_MARGIN)
 
 # Setup is repaired without new buffers, which can string into chains
@@ -82,43 +122,114 @@ repair_timing -hold -hold_margin $::env(DMS_ECO_HOLD_MARGIN) -max_buffer_percent
 report_state "after repair, before routing"
 
 # ----------------------------------------------------------------------------
-# Legalization
+# Legalization and routing
 # ----------------------------------------------------------------------------
 
 # Resized cells are unlocked with the new ones, since a larger master can
 # overlap its neighbours.
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
-  incr changed
-  $inst setPlacementStatus PLACED
-}
-detailed_placement
+proc route_changes {before locked} {
+  set block   [ord::get_db_block]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+    incr changed
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
 
-foreach name $locked {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  puts "ECO cells new or resized: $changed"
+
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  detailed_route {*}$::all_args
+
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$::all_args
   }
 }
-puts "ECO cells new or resized: $changed"
 
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route {*}$::all_args
-
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$::all_args
-}
-
-# ----------------------------------------------------------------------------
-# Result
-# ----------------------------------------------------------------------------
-
+route_changes $before $locked
 extract_corners after
 report_state "after routing"
+
+# ----------------------------------------------------------------------------
+# Electrical re-check
+# ----------------------------------------------------------------------------
+
+# repair_design times the nets that it touches on its own estimate, and on
+# the routed block it left two long nets with 3.2 ns of slew that the
+# extraction showed (run R08). Every pin over the slew or capacitance limit
+# on the extracted block gets a strong buffer beside the driver of its net,
+# which then drives the long wire. Hold is repaired again in the same round,
+# since the touched nets and the moved clock padding are routed only now.
+proc electrical_violators {} {
+  with_output_to_variable report {
+    report_check_types -max_slew -max_capacitance -violators -format end
+  }
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+for {set round 1} {$round <= $::env(DMS_ECO_CHECK_ROUNDS)} {incr round} {
+  set violators [electrical_violators]
+  set hold      [worst_slack -min]
+  puts "ECO electrical check $round: [llength $violators] pins over the limits, hold slack $hold ns"
+  if {![llength $violators] && $hold >= 0.0} break
+
+  set before [dict create]
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [$inst getName]
+    }
+  }
+  global_route -start_incremental
+
+  set nets {}
+  foreach name $violators {
+    lappend nets [get_full_name [get_nets -of_objects [get_pins $name]]]
+  }
+  set count 0
+  foreach net [lsort -unique $nets] {
+    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    set loads  [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"]
+    if {$driver eq "" || ![llength $loads]} continue
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+    incr count
+    insert_buffer -buffer_cell $::env(DMS_ECO_DRIVE_BUFFER) -load_pins $loads \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_drive_$count -net_name eco_drive_$count
+  }
+  puts "ECO electrical check $round: $count nets given a drive buffer"
+  if {$hold < 0.0} {
+    repair_timing -hold -hold_margin $::env(DMS_ECO_HOLD_MARGIN) -max_buffer_percent 2
+  }
+
+  route_changes $before $locked
+  extract_corners check_$round
+  report_state "after electrical round $round"
+}
+
+set violators [electrical_violators]
+set hold      [worst_slack -min]
+puts "ECO electrical result: [llength $violators] pins over the limits, hold slack $hold ns"
+if {[llength $violators] || $hold < 0.0} {
+  utl::warn FLW 951 "the ECO ends with [llength $violators] pins over the slew or capacitance limit ($violators) and $hold ns of hold slack"
+}

@@ -26,10 +26,11 @@ HANDOFF_SLOW_LIBS = $(HANDOFF_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(HAND
 HANDOFF_FAST_LIBS = $(HANDOFF_KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(HANDOFF_SRAM)_fast_1p32V_m55C.lib
 HANDOFF_TYP_LIBS  = $(HANDOFF_KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(HANDOFF_SRAM)_typ_1p20V_25C.lib
 
-# The extraction rules are nominal. R and C are scaled up by this factor
-# for the slow corner and down by it for the fast corner (+11% and -11%),
-# the figure that the routed-block ECO uses, and typical stays nominal.
-HANDOFF_RC_SCALE = 0.11
+# The extraction rules are nominal. C is scaled up by this factor for the
+# slow corner and down by it for the fast corner (+12% and -12%), and R is
+# kept, as sign-off's corner extraction does (run R09). Typical stays
+# nominal.
+HANDOFF_C_SCALE = 0.12
 
 # ----------------------------------------------------------------------------
 # Commands
@@ -39,7 +40,7 @@ HANDOFF_ENV = HANDOFF_ODB=$(abspath $(RESULTS)/6_final.odb) \
               HANDOFF_VIEW=$(abspath $(HANDOFF_VIEW)) \
               HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) \
               HANDOFF_RCX_RULES=$(HANDOFF_KIT)/rcx_patterns.rules \
-              HANDOFF_RC_SCALE=$(HANDOFF_RC_SCALE) \
+              HANDOFF_C_SCALE=$(HANDOFF_C_SCALE) \
               HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
               HANDOFF_SLOW_LIBS="$(HANDOFF_SLOW_LIBS)" \
               HANDOFF_FAST_LIBS="$(HANDOFF_FAST_LIBS)" \
@@ -62,7 +63,7 @@ HANDOFF_FILES = $(addprefix $(HANDOFF_VIEW),.gds .lef .v .pins \
 
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/MANIFEST
-	python3 $(HANDOFF_PROJECT)/checks/handoff_check.py $(HANDOFF_DIR) --rc-scale $(HANDOFF_RC_SCALE)
+	python3 $(HANDOFF_PROJECT)/checks/handoff_check.py $(HANDOFF_DIR) --c-scale $(HANDOFF_C_SCALE)
 
 $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES)
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)) > MANIFEST

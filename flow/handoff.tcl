@@ -82,13 +82,13 @@ close $out
 
 # adjust_rc scales the extracted R and C, and each call counts from the
 # nominal values. Applied before extraction it scales only R, so the block
-# is extracted once with the nominal rules and scaled per corner by
-# HANDOFF_RC_SCALE.
+# is extracted once with the nominal rules and its capacitance scaled per
+# corner by HANDOFF_C_SCALE.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(HANDOFF_RCX_RULES)
 
-set scale $::env(HANDOFF_RC_SCALE)
+set scale $::env(HANDOFF_C_SCALE)
 foreach corner {typ slow fast} factor [list 1.0 [expr {1.0 + $scale}] [expr {1.0 - $scale}]] {
-  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
   write_spef ${view}_$corner.spef
 }

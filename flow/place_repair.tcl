@@ -7,6 +7,8 @@
 # timing repair, which leaves several nanoseconds of setup to the tree stage.
 # Setup is repaired here so that the placed database reflects the design's
 # own paths; hold waits for the real clock tree.
+# The detailed placement step loads the platform's wire RC again
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin 0.0
 

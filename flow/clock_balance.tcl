@@ -1,0 +1,298 @@
+# ============================================================================
+# clock_balance.tcl
+# Clock branch walk, arrivals and delay padding
+# ============================================================================
+
+# ============================================================================
+# Tree walk
+# ============================================================================
+
+proc clock_root_net {clock} {
+  set port [[ord::get_db_block] findBTerm [get_full_name [get_property [get_clocks $clock] sources]]]
+  return [get_nets [[$port getNet] getName]]
+}
+
+proc is_buffer {pin} {
+  return [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_buffer]
+}
+
+# A branch is a net of the clock network, listed from the root down. Its
+# driver is a buffer, an inverter or a clock gate, and its sinks are the
+# register and SRAM clock pins on it. Antenna diodes, which have no output,
+# are not sinks.
+proc clock_branches {clock} {
+  set pending  [list [clock_root_net $clock]]
+  set branches {}
+  while {[llength $pending]} {
+    set net      [lindex $pending 0]
+    set pending  [lrange $pending 1 end]
+    set sinks    {}
+    set children {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell   [get_cells -of_objects $pin]
+      set master [get_lib_cells -of_objects $cell]
+      if {[get_property $master is_buffer] || [get_property $master is_inverter]
+          || [get_property $cell ref_name] eq $::env(DMS_CLOCK_GATE)} {
+        set child [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        if {$child ne "" && $child ne "NULL"} {
+          lappend children [get_full_name $child]
+          lappend pending $child
+        }
+      } elseif {[llength [get_pins -quiet -of_objects $cell -filter "direction == output"]]} {
+        lappend sinks $pin
+      }
+    }
+    set input  ""
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver ne ""} {
+      set input [get_pins -of_objects [get_cells -of_objects $driver] \
+                   -filter "direction == input && name != GATE && name != SCE"]
+    }
+    dict set branches [get_full_name $net] [dict create input $input sinks $sinks children $children]
+  }
+  return $branches
+}
+
+# ============================================================================
+# Arrivals
+# ============================================================================
+
+# The tree is balanced at the slow corner, where its limits are set. Before
+# routing, the flow estimates every clock wire there at one resistance,
+# while the nets above the leaves are routed on the trunk layers only, where
+# a wire is several times faster. A long branch then gains on a short one
+# once routed. Each arrival is therefore the mean of the wire models listed
+# in ::clock_wire_models, so that the balance holds for either. With no
+# model listed, the parasitics as loaded are used (extracted, on the routed
+# block). The platform's model is left in place.
+proc use_wire_model {model} {
+  if {$model eq "layers"} {
+    set_wire_rc -clock -layers [split $::env(DMS_TRUNK_LAYERS) -]
+  } else {
+    source $::env(LAYER_PARASITICS_FILE)
+  }
+  estimate_parasitics -placement
+}
+
+# Latest rising arrival of the clock at a sink at the balanced corner. The
+# property brings the arrivals up to date, which the path walk does not.
+proc corner_arrivals {pin} {
+  get_property $pin arrival_max_rise
+  set arrivals {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> corner]
+        && $corner eq $::env(DMS_BALANCE_CORNER)} {
+      lappend arrivals [sta::time_sta_ui [$path arrival]]
+    }
+  }
+  $paths finish
+  return $arrivals
+}
+
+proc sink_arrivals {branches} {
+  set arrivals [dict create]
+  set models $::clock_wire_models
+  if {![llength $models]} {
+    set models loaded
+  }
+  foreach model $models {
+    if {$model ne "loaded"} {
+      use_wire_model $model
+    }
+    dict for {name branch} $branches {
+      foreach pin [dict get $branch sinks] {
+        dict lappend arrivals $pin {*}[corner_arrivals $pin]
+      }
+    }
+  }
+  dict for {pin values} $arrivals {
+    dict set arrivals $pin [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $arrivals
+}
+
+# Earliest and latest sink under every branch, leaves first
+proc branch_spans {branches arrivals} {
+  set spans [dict create]
+  foreach name [lreverse [dict keys $branches]] {
+    set earliest 1e9
+    set latest   -1e9
+    foreach pin [dict get $branches $name sinks] {
+      set earliest [expr {min($earliest, [dict get $arrivals $pin])}]
+      set latest   [expr {max($latest, [dict get $arrivals $pin])}]
+    }
+    foreach child [dict get $branches $name children] {
+      if {[dict exists $spans $child]} {
+        lassign [dict get $spans $child] low high
+        set earliest [expr {min($earliest, $low)}]
+        set latest   [expr {max($latest, $high)}]
+      }
+    }
+    if {$latest > -1e9} {
+      dict set spans $name [list $earliest $latest]
+    }
+  }
+  return $spans
+}
+
+proc report_clock {clock arrivals} {
+  set values [dict values $arrivals]
+  set mean   [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set low    [tcl::mathfunc::min {*}$values]
+  set high   [tcl::mathfunc::max {*}$values]
+  puts [format "Clock %-9s %5d sinks  earliest %.3f  latest %.3f  mean %.3f  skew %.3f ns" \
+          $clock [llength $values] $low $high $mean [expr {$high - $low}]]
+  return $mean
+}
+
+# ============================================================================
+# Delay cells
+# ============================================================================
+
+# Delay of each padding cell ahead of a clock buffer at the slow corner, on
+# the high side. The next pass measures what was really added.
+set ::clock_pad_cells {
+  sg13g2_dlygate4sd3_1 0.62
+  sg13g2_dlygate4sd1_1 0.26
+  sg13g2_buf_2         0.15
+}
+set ::clock_pad_count 0
+
+proc pad_input {pin amount {tolerance 0.0}} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set added 0.0
+  foreach {master delay} $::clock_pad_cells {
+    while {$added + $delay <= $amount + $tolerance} {
+      incr ::clock_pad_count
+      set name ${::clock_pad_prefix}_$::clock_pad_count
+      insert_buffer -buffer_cell $master -load_pins [list $pin] -location $location \
+        -buffer_name $name -net_name $name
+      set added [expr {$added + $delay}]
+    }
+  }
+  return $added
+}
+
+# SRAM clock pins are clocked ::clock_macro_advance ahead of the middle of
+# the window. The read path gains that much, and the write data needs that
+# much less hold padding at the SRAM inputs.
+
+proc sink_advance {pin} {
+  if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    return $::clock_macro_advance
+  }
+  return 0.0
+}
+
+# Every sink should arrive within the window below the target. A pass pads
+# only the highest branch on each path from the root that holds a sink
+# outside the window, as far as its latest sink allows, so that no delay is
+# counted twice. Delay goes only ahead of buffers, as a clock gate's delay
+# depends strongly on its clock slew. A register on a net that also feeds
+# buffers is padded alone, to the middle of the window.
+proc balance_pass {branches arrivals target window} {
+  set spans   [branch_spans $branches $arrivals]
+  set floor   [expr {$target - $window}]
+  set padded  0
+  set pending [list [lindex [dict keys $branches] 0]]
+  while {[llength $pending]} {
+    set name    [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {![dict exists $spans $name]} continue
+    lassign [dict get $spans $name] earliest latest
+    if {$earliest >= $floor} continue
+    set input [dict get $branches $name input]
+    if {$input ne "" && [is_buffer $input] && [pad_input $input [expr {$target - $latest}]] > 0} {
+      incr padded
+      continue
+    }
+    foreach pin [dict get $branches $name sinks] {
+      set arrival [dict get $arrivals $pin]
+      set goal    [expr {$target - $window / 2 - [sink_advance $pin]}]
+      if {$arrival < $goal - $window / 2
+          && [pad_input $pin [expr {$goal - $arrival}] $::env(DMS_BALANCE_TOLERANCE)] > 0} {
+        incr padded
+      }
+    }
+    lappend pending {*}[dict get $branches $name children]
+  }
+  return $padded
+}
+
+proc balance_clock {clock branches target} {
+  for {set pass 1} {$pass <= $::env(DMS_BALANCE_PASSES)} {incr pass} {
+    set padded [balance_pass $branches [sink_arrivals $branches] $target $::env(DMS_BALANCE_WINDOW)]
+    puts "Balance $clock pass $pass: $padded branches padded"
+    if {!$padded} break
+  }
+}
+
+# ============================================================================
+# Trim
+# ============================================================================
+
+# On the routed block a branch can arrive later than its padding allowed
+# for. Padding cells right above the driver of such a branch are taken out,
+# nearest first, as far as its earliest sink allows, so that the latest
+# branch is shortened instead of the others padded up to it.
+proc pad_chain {pin} {
+  set chain {}
+  while {1} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} break
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} break
+    set cell [get_cells -of_objects $driver]
+    if {![string match clock*pad* [get_full_name $cell]]} break
+    lappend chain $cell
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  return $chain
+}
+
+proc mean_arrival {pin} {
+  set values [corner_arrivals $pin]
+  if {![llength $values]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc trim_pass {branches arrivals target window} {
+  set spans   [branch_spans $branches $arrivals]
+  set names   {}
+  set pending [list [lindex [dict keys $branches] 0]]
+  while {[llength $pending]} {
+    set name    [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {![dict exists $spans $name]} continue
+    lassign [dict get $spans $name] earliest latest
+    if {$latest <= $target} continue
+    set input  [dict get $branches $name input]
+    set excess [expr {$latest - $target}]
+    set room   [expr {$earliest - ($target - $window)}]
+    set taken  0.0
+    if {$input ne "" && $room > 0} {
+      foreach cell [pad_chain $input] {
+        set in  [mean_arrival [get_pins -of_objects $cell -filter "direction == input"]]
+        set out [mean_arrival [get_pins -of_objects $cell -filter "direction == output"]]
+        if {$in eq "" || $out eq ""} break
+        set delay [expr {$out - $in}]
+        if {$taken + $delay > $room} break
+        lappend names [get_full_name $cell]
+        set taken [expr {$taken + $delay}]
+        if {$taken >= $excess} break
+      }
+    }
+    if {$taken > 0} continue
+    lappend pending {*}[dict get $branches $name children]
+  }
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
+}
