@@ -12,9 +12,11 @@ Guillemot-DMS RGBW Demosaic: Design Review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second reading of the plan added the
-cases R-1 to R-5. The table gives each failing case, its severity, the fix
-and the test or run that covers it. A bench run is named by its plusarg
-(``+test=NAME``).
+cases R-1 to R-5. The plan of the highlight-recovery revision was reviewed
+in the same way, against the requirements, the specification and its plan
+alone, before its RTL was written, and gave the cases HR-1 to HR-7. The
+table gives each failing case, its severity, the fix and the test or run
+that covers it. A bench run is named by its plusarg (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -114,9 +116,10 @@ and the test or run that covers it. A bench run is named by its plusarg
      - In highlight recovery a corner window with no blue site averages zero
        sites, and the corner pixel takes a false colour.
      - Serious
-     - Not built yet. The rule for the later revision is in the
-       specification (section 8).
-     - Test plan of the later revision
+     - For the average, columns 0 and ``W - 1`` take the sums and counts of
+       the window one column inward, which holds a site of each colour
+       (specification 8.4).
+     - Bench ``hr_corners``
    * - R-4
      - A write of a new coefficient while APPLY is pending loads a mixed set.
      - Serious
@@ -129,3 +132,64 @@ and the test or run that covers it. A bench run is named by its plusarg
      - Every window, packer and counter advances on strobes only, and the
        last columns drain during blanking.
      - Bench ``idle``
+   * - HR-1
+     - The revision's estimate of 119,300 um2 adds 15.6% to the base's
+       764,042 um2, so the revision reads 57.8% utilization and about 66%
+       mean region density after repair, against the 8% and 54% planned.
+     - Serious
+     - The size stays an estimate on one base and one free area, the
+       average may use any structure that matches the ``M[n]`` table, and
+       the 65% density budget is the binding target (specification 8.3,
+       8.10).
+     - Layout of the revision (utilization and density check)
+   * - HR-2
+     - At PR = 0, PC = 1, W = H = 5 and KNEE 3584, the own window of pixel
+       (0, 0) in a flat field holds no B site. Its B blends from the
+       fixed-ratio estimate and falls from 2718 at Wc = 3584 to 1205 at
+       Wc = 3585, about 1,500 codes just above the knee.
+     - Serious
+     - At a highlight pixel a channel whose own window holds no site of its
+       colour takes the average outright, with weight 256 (specification
+       8.4, 8.5).
+     - Bench ``hr_corners``
+   * - HR-3
+     - The pipeline looked up ``M[n]`` at time 1, before the ratio units
+       gave ``n`` at time 2.
+     - Minor
+     - ``n`` depends only on position, mosaic phase and borders, so it is
+       counted from the colour masks of the tag pipe and ``M[n]`` is looked
+       up at time 1. ``S`` follows at time 2 and the multiply takes times 3
+       and 4 (specification 8.8).
+     - Bench ``hr_workload`` (stage alignment) and equivalence
+   * - HR-4
+     - The blend relied on an offset stage of the solver that was never
+       defined, and at D = 0 its final shift was undefined.
+     - Minor
+     - For a highlight pixel the blended value replaces ``est_K`` on every
+       path to the output, D = 0 included, so the output equals the blend
+       exactly (specification 8.5, 8.8).
+     - Bench ``hr_sweep`` with CONFIDENCE.BASE = 0 on a flat highlight
+   * - HR-5
+     - A write to ``CLIP_COUNT`` or ``FRAME_COUNT`` during a core reset had
+       two answers, OKAY by interface 3.4 and 4.1 and SLVERR by the table
+       of interface 5.
+     - Minor
+     - ``CLIP_COUNT`` answers every access as ``FRAME_COUNT`` does in the
+       base. During a core reset a read answers SLVERR with data 0 and a
+       write OKAY with no change (interface 3.4, 4.1, 5).
+     - Bench ``hr_counter``
+   * - HR-6
+     - The capture of ``CLIP_COUNT`` was not pinned to a ``clk`` edge.
+     - Minor
+     - ``CLIP_COUNT`` is loaded at the edge at which ``FRAME_COUNT`` counts
+       the frame, the first after the edge that presents the last beat, and
+       the value includes that beat (interface 3.4).
+     - Bench ``hr_counter``
+   * - HR-7
+     - Specification 8.3 gave ``n`` up to 9, while after the border rule the
+       average sees 1 to 7.
+     - Minor
+     - The range after the border rule is 1 to 7 at ``WINDOW_COLS = 5`` and
+       1 to 11 at 7, and the table keeps every entry up to 11
+       (specification 8.3).
+     - Bench ``hr_corners``

@@ -120,38 +120,39 @@ In functional mode ``scan_mode`` and ``scan_en`` must be low.
 3.1 Map
 -------
 
-The table lists every register. Reserved bits read 0 and ignore writes. A
-byte of ``WDATA`` whose ``WSTRB`` bit is low leaves that byte of the register
-unchanged, and the range check applies to the merged value. Only the offsets in
-the table are mapped, so an address with bit 1 or bit 0 set, or any address
-not in the table, answers SLVERR, reads 0 and changes nothing. A write to
+The table lists every register of the base. Reserved bits read 0 and ignore
+writes. A byte of ``WDATA`` whose ``WSTRB`` bit is low leaves that byte of the
+register unchanged, and the range check applies to the merged value. Only the
+offsets in the table are mapped (and in ``rgbw_demosaic_hr`` those of section
+3.4), so an address with bit 1 or bit 0 set, or any address not mapped,
+answers SLVERR, reads 0 and changes nothing. A write to
 ``FRAME_COUNT`` or ``ID`` answers OKAY and changes nothing. ``CTRL.APPLY`` and
 the ``STATUS`` clear bits act only with ``WSTRB[0]`` high.
 
-=======  ====================  ======  =========  ============  ====================
-Offset   Name                  Access  Bits       Reset         Legal range
-=======  ====================  ======  =========  ============  ====================
-0x00     ``CTRL``              RW      0 APPLY    0             any
-0x04     ``STATUS``            RW1C    see 3.2    0             any
-0x08     ``FRAME_COUNT``       RO      15:0       0             --
-0x0C     ``ID``                RO      31:0       0x444D5301    --
-0x10     ``LINE_WIDTH``        RW      10:0       1920          4 to 1920
-0x14     ``FRAME_HEIGHT``      RW      11:0       1536          4 to 2048
-0x18     ``MOSAIC_PHASE``      RW      1:0 PR,    0             any
+=======  ====================  ======  ==========  ============  ====================
+Offset   Name                  Access  Bits        Reset         Legal range
+=======  ====================  ======  ==========  ============  ====================
+0x00     ``CTRL``              RW      0 APPLY     0             any
+0x04     ``STATUS``            RW1C    see 3.2     0             any
+0x08     ``FRAME_COUNT``       RO      15:0        0             --
+0x0C     ``ID``                RO      31:0        0x444D5301    --
+0x10     ``LINE_WIDTH``        RW      10:0        1920          4 to 1920
+0x14     ``FRAME_HEIGHT``      RW      11:0        1536          4 to 2048
+0x18     ``MOSAIC_PHASE``      RW      1:0 PR,     0             any
                                        3:2 PC
-0x1C     ``INFILL_THRESHOLD``  RW      14:0       64            any
-0x20     ``COEF_A``            RW      11:0       1024          any
-0x24     ``COEF_B``            RW      11:0       1024          any
-0x28     ``COEF_C``            RW      11:0       1024          any
-0x2C     ``CONFIDENCE``        RW      3:0 SHIFT, 8 and 1       any
+0x1C     ``INFILL_THRESHOLD``  RW      14:0        64            any
+0x20     ``COEF_A``            RW      11:0        1024          any
+0x24     ``COEF_B``            RW      11:0        1024          any
+0x28     ``COEF_C``            RW      11:0        1024          any
+0x2C     ``CONFIDENCE``        RW      3:0 SHIFT,  8 and 1       any
                                        11:8 BASE
-=======  ====================  ======  =========  ============  ====================
+=======  ====================  ======  ==========  ============  ====================
 
 A write of ``LINE_WIDTH`` or ``FRAME_HEIGHT`` outside its legal range answers
 SLVERR and leaves the register unchanged. The range check applies to the whole
 merged 32-bit word, so a write that sets a reserved bit of either register
-also answers SLVERR. The registers from 0x10 to 0x2C are
-the shadowed set.
+also answers SLVERR. The registers from 0x10 to 0x2C are the shadowed set,
+and in ``rgbw_demosaic_hr`` ``HIGHLIGHT`` (0x30) belongs to it as well.
 
 3.2 Status
 ----------
@@ -196,6 +197,52 @@ While APPLY reads 1, a write to any register of the shadowed set answers
 SLVERR and leaves it unchanged, so a pending set cannot be torn by a later
 update. Writing APPLY again while it reads 1 answers OKAY and changes nothing.
 
+3.4 Highlight recovery
+----------------------
+
+The revision ``rgbw_demosaic_hr`` maps two more offsets, given in the table,
+and its ``ID`` reads 0x444D5302, so that software can tell the revisions
+apart. The function of the fields is given in the specification, section 8.
+
+=======  ===============  ======  ============  ==========  ====================
+Offset   Name             Access  Bits          Reset       Legal range
+=======  ===============  ======  ============  ==========  ====================
+0x30     ``HIGHLIGHT``    RW      11:0 KNEE,    KNEE 3584,  KNEE 0 to 4094
+                                  16 ENABLE     ENABLE 0
+0x34     ``CLIP_COUNT``   RO      21:0          0           --
+=======  ===============  ======  ============  ==========  ====================
+
+The base revision does not map these offsets. A read there answers SLVERR
+with data 0, and a write answers SLVERR and changes nothing, as at every
+unmapped address (section 3.1).
+
+``HIGHLIGHT`` is part of the shadowed set and takes effect through APPLY
+(section 3.3). While APPLY reads 1 a write to it answers SLVERR and leaves it
+unchanged. A write whose merged word sets a reserved bit or gives KNEE 4095
+answers SLVERR and leaves the register unchanged, so the check covers the
+whole merged 32-bit word as for ``LINE_WIDTH``. A register reset returns it to
+KNEE 3584 and ENABLE 0, and the core keeps running on its shadow until the
+next load.
+
+``CLIP_COUNT`` holds the number of clipped pixels of the last complete output
+frame. The count of a frame never exceeds 1920 x 2048 = 3,932,160, so 22 bits
+hold it without saturation.
+
+``CLIP_COUNT`` is loaded at the rising ``clk`` edge at which ``FRAME_COUNT``
+counts the frame. That is the first ``clk`` edge after the edge that presents
+the frame's last beat (``m_axis_tvalid`` and ``m_axis_tlast`` high for column
+``W - 1`` of row ``H - 1``), so it is the edge at which the consumer samples
+that beat, whether or not ``m_axis_tready`` is high. The value loaded includes
+the last beat, and the running count of the next frame starts from zero at
+the same edge. A read whose address handshake completes at that edge returns
+the previous value of both registers, and a read at a later edge the new one.
+
+``CLIP_COUNT`` is a core-side register and answers every access exactly as
+``FRAME_COUNT`` does (sections 3.1 and 4.1), during a core reset included. A
+core reset clears it together with the running count. A register reset alone
+leaves both unchanged, and the slave serves the value again once it has left
+reset.
+
 4 Resets
 ========
 
@@ -224,17 +271,21 @@ together, in any order and overlap.
 ``rst_n`` low clears the whole ``clk`` domain. ``m_axis_tvalid`` falls at once.
 The pixel input discards every beat until the core has left reset, and then
 waits for a start of frame; the frame in progress is lost, and its output
-stops wherever it was. ``STATUS`` and ``FRAME_COUNT`` clear, and the shadow
+stops wherever it was. ``STATUS`` and ``FRAME_COUNT`` clear, as do
+``CLIP_COUNT`` and its running count in ``rgbw_demosaic_hr``, and the shadow
 loads the register file at the first start of frame after the reset, whether
 or not apply is pending. The register file keeps its contents, and a pending
 apply stays pending.
 
 The core counts as in reset for a request whose address handshake completes at
 a rising edge from the third ``clk`` edge at or after the first that samples
-``rst_n`` low, through the second ``clk`` edge that samples it high. Such a read of ``STATUS``,
-``FRAME_COUNT`` or ``CTRL`` answers SLVERR with data 0, and a write to
-``STATUS`` or ``CTRL`` answers SLVERR and changes nothing. The other registers
-are served as usual.
+``rst_n`` low, through the second ``clk`` edge that samples it high. The
+core-side registers are ``CTRL``, ``STATUS``, ``FRAME_COUNT`` and, in
+``rgbw_demosaic_hr``, ``CLIP_COUNT``. A read of any of them in that interval
+answers SLVERR with data 0. A write to ``CTRL`` or ``STATUS`` answers SLVERR
+and changes nothing. A write to ``FRAME_COUNT`` or ``CLIP_COUNT`` answers
+OKAY and changes nothing, as it does outside a core reset. The other
+registers are served as usual.
 
 4.2 Register reset alone
 ------------------------
@@ -263,8 +314,10 @@ Write 1 to a STATUS bit and a new event at the      The bit stays set (3.2)
 Read and write of one register completing at one    The read returns the value before the
 ``axil_clk`` edge                                   write
 Read of STATUS and a new event in one cycle         Either value; the event is never lost
-Core reset and an AXI4-Lite access to a core-side   SLVERR (4.1)
-register
+Read of CLIP_COUNT at the edge where it is updated  The previous frame's count (3.4)
+Read of a core-side register in core reset          SLVERR with data 0 (4.1)
+Write of CTRL or STATUS in core reset               SLVERR, no change (4.1)
+Write of FRAME_COUNT or CLIP_COUNT in core reset    OKAY, no change (4.1)
 Register reset and a shadow load at one edge        Whole old set or whole reset set (4.2)
 Pixel during drain, fill, preload or flush          Discarded, OVERRUN or EARLY_SOF (spec 5.1)
 ==================================================  ==========================================

@@ -312,24 +312,24 @@ column that the window does not hold.
 The input side has three states: waiting for a start of frame, active, and
 flush. A configuration load happens only at a start of frame.
 
-============================  ================================================
-Event                         Outcome
-============================  ================================================
-Pixel while waiting, tuser 0  Discarded
-Pixel while waiting, tuser 1  Starts the frame at row 0, column 0
-Pixel in a line               Taken as the next column
-Column ``W - 1`` with tlast   Line ends normally
-Column ``W - 1``, tlast 0     Line ends by count; later pixels up to and
-                              including the next with tlast are discarded;
-                              ``LINE_ERR`` is set
-tlast before column ``W - 1`` Line ends early; the missing columns are filled
-                              with zero by fill strobes in the next cycles;
-                              ``LINE_ERR`` is set
-Pixel during fill, drain or   Discarded; ``OVERRUN`` is set
+==============================  ================================================
+Event                           Outcome
+==============================  ================================================
+Pixel while waiting, tuser 0    Discarded
+Pixel while waiting, tuser 1    Starts the frame at row 0, column 0
+Pixel in a line                 Taken as the next column
+Column ``W - 1`` with tlast     Line ends normally
+Column ``W - 1``, tlast 0       Line ends by count; later pixels up to and
+                                including the next with tlast are discarded;
+                                ``LINE_ERR`` is set
+tlast before column ``W - 1``   Line ends early; the missing columns are filled
+                                with zero by fill strobes in the next cycles;
+                                ``LINE_ERR`` is set
+Pixel during fill, drain or     Discarded; ``OVERRUN`` is set
 preload
-tuser during an active frame  Taken as an ordinary pixel; ``EARLY_SOF`` is set
-Pixel during flush            Discarded; with tuser also ``EARLY_SOF``
-============================  ================================================
+tuser during an active frame    Taken as an ordinary pixel; ``EARLY_SOF`` is set
+Pixel during flush              Discarded; with tuser also ``EARLY_SOF``
+==============================  ================================================
 
 A discarded pixel with tlast does not end a line, unless it closes the
 discard of a line that ended by count. After row ``H - 1`` has ended and
@@ -417,16 +417,332 @@ The ``scan_out`` ports are driven low in the RTL and rewired by the stitch.
 8 Highlight Recovery
 ====================
 
-The revision ``rgbw_demosaic_hr`` adds highlight recovery. Above a
-programmable knee below the W clip level, each reconstructed channel is
-blended toward a plain average of the same-colour sites, with a weight that
-rises linearly from 0 at the knee to 1 at clip. The solver's correction is
-skipped for such pixels, and a per-frame counter reports the clipped pixels.
+The revision ``rgbw_demosaic_hr`` adds highlight recovery to the base block.
+Above a programmable knee below the W clip level, each reconstructed channel
+is blended toward a plain average of the same-colour sites in the window,
+with a weight that rises linearly from 0 at the knee to 1 at clip. The
+solver's correction is skipped for those pixels, and a per-frame counter
+reports the clipped pixels. The revision has the ports, SRAMs, outline and
+pins of the base, and both revisions are delivered, so the base remains the
+fallback. With ``HIGHLIGHT.ENABLE`` at 0 every output word of the revision
+equals the base's.
 
-In the first and last columns of a frame the colour and W sums for the
-average are taken from the window centred one column inward, which covers four
-real columns and therefore at least one site of each colour. The pixel keeps
-its own centre W. This costs one cycle of the latency reserve.
+The registers of the revision are given in the interface description,
+section 3.4. In this section ``KNEE`` and ``ENABLE`` are the shadow copies of
+the ``HIGHLIGHT`` fields, loaded with the rest of the set (section 6).
+
+8.1 Knee and clip
+-----------------
+
+The clip level is fixed at 4095, the full scale of the 12-bit W. ``KNEE`` is
+programmable from 0 to 4094, so the ramp from the knee to clip is always at
+least one code long. The pixel's own ``Wc`` (section 3.2) is compared with
+both, whether it is a sampled or an infilled W.
+
+8.2 Blend weight
+----------------
+
+The weight ``w`` is an unsigned Q0.8 value from 0 to 256. A slope is derived
+once per frame from ``KNEE``, normalized in the same way as the ratio
+reciprocal:
+
+::
+
+   delta = 4095 - KNEE                          (1 to 4095)
+   e     = lead(delta)                          (0 to 11)
+   mant  = delta * 2^(11-e)                     (2048 to 4095)
+   slope = floor((2^20 + mant - 1) / mant)      (257 to 512)
+
+Each pixel then takes:
+
+::
+
+   d = Wc - KNEE      if Wc > KNEE
+     = 0              otherwise
+
+   w = min(256, (d * 2^(11-e) * slope + 4095) >> 12)
+
+``d * 2^(11-e)`` is at most ``mant`` and fits 12 bits, and the product with
+its rounding term fits 22 bits. The slope is ``2^20 / mant`` rounded up, and the sum rounds the
+product up, so ``w`` exceeds the exact ``256 d / delta`` by less than 2 and
+never falls below it. This gives the following values:
+
+* ``w = 0`` at ``Wc <= KNEE``, and ``w >= 1`` at every ``Wc > KNEE``.
+* ``w = 256`` at ``Wc = 4095``, through the limit of the ``min``.
+* At ``Wc = 4094``, ``w = 256`` whenever ``delta`` exceeds 256.
+
+The table gives the weight at a few knees.
+
+======  =====  ====  =====  ===========  ===========  ========  ========
+KNEE    delta  e     slope  w(KNEE + 1)  w(midpoint)  w(4094)   w(4095)
+======  =====  ====  =====  ===========  ===========  ========  ========
+0       4095   11    257    1            129 at 2047  256       256
+2047    2048   11    512    1            128 at 3071  256       256
+3584    511    8     257    1            128 at 3839  256       256
+4031    64     6     512    4            128 at 4063  252       256
+4094    1      0     512    256          --           0         256
+======  =====  ====  =====  ===========  ===========  ========  ========
+
+The slope is computed by a serial divider in the ``clk`` domain, so no
+divider lies on the pixel path. It starts at every shadow load, the forced
+load after a core reset included. One cycle forms ``e`` and ``mant``, and ten
+cycles give the ten quotient bits, so the slope is ready 11 cycles after the
+load. The first pixel of a frame reaches the weight at least four line
+periods after its start of frame, which is at least 136 cycles at the
+smallest frame (four strobes, 29 drain strobes and one preload a line). The
+previous frame's flush has ended before a start of frame is accepted, so no
+pixel in the pipeline sees the slope change.
+
+8.3 Same-colour average
+-----------------------
+
+The average of colour ``K`` is taken from ``S`` and ``n`` of section 3.2,
+the sum and count of the raw samples at the ``K`` sites of the window. The division uses a reciprocal table with 13-bit entries:
+
+::
+
+   F[n]  = 12 + ceil(log2 n)
+   M[n]  = floor((2^F[n] + floor(n/2)) / n)
+   avg_K = (S * M[n] + 2^(F[n]-1)) >> F[n]            (0 to 4095)
+
+After the border rule of section 8.4 the average sees ``n`` from 1 to 7 at
+``WINDOW_COLS = 5`` and from 1 to 11 at 7. The table lists the entries up to
+11, so that it serves both widths. Any structure that gives the same
+``avg_K`` may be used, for example constant multiplies selected by ``n``.
+
+=====  =======  ========
+n      F[n]     M[n]
+=====  =======  ========
+1      12       4096
+2      13       4096
+3      14       5461
+4      14       4096
+5      15       6554
+6      15       5461
+7      15       4681
+8      15       4096
+9      16       7282
+10     16       6554
+11     16       5958
+=====  =======  ========
+
+For n of 1, 2, 4 and 8, and whenever n divides ``S``, ``avg_K`` equals
+``S / n`` rounded half up, ``floor((2S + n) / (2n))``. For the other counts it
+may differ from that value by one, below it for n of 3, 6 and 7 and above it
+for n of 5, 9, 10 and 11. For example ``S = 3`` at n = 6 gives 0, and
+``S = 8192`` at n = 5 gives 1639. A flat area always averages to its own
+value, 4095 included, and ``avg_K`` never exceeds 4095.
+
+A count of zero cannot occur once the border rule of section 8.4 applies, so
+the table has no entry for it. A model should treat ``n = 0`` as an error.
+The hardware still forms an average at every strobe. The averages of the
+windows centred at columns 0 and ``W - 1`` are never used, so the table's
+output for their counts, 0 included, does not matter.
+
+8.4 First and last columns
+--------------------------
+
+A mirrored window at column 0 or ``W - 1`` holds only three distinct columns,
+and at a corner also only three distinct rows, so a corner window can lack
+every site of one colour (section 2.2). For the average only, the first and
+last columns therefore take ``S`` and ``n`` from a neighbouring window:
+
+=======================  ==============================================
+Output column            ``S`` and ``n`` for ``avg_K`` from the window
+=======================  ==============================================
+0                        centred at ``(r, 1)``
+``W - 1``                centred at ``(r, W - 2)``
+any other                centred at ``(r, c)``
+=======================  ==============================================
+
+The neighbouring window is mirrored about its own centre as in section 2.2.
+It covers four adjacent columns and at least three adjacent rows. Every four
+adjacent columns of a row hold both colour sites of that row, G lies in every
+layout row, R in rows 0 and 1 and B in rows 2 and 3, so the window holds at
+least one site of each colour.
+
+The rule changes nothing else. The pixel keeps its own ``Wc``, weight ``w``,
+estimates ``est_K``, correction weights and solver inputs, so the ratio path
+is the base's. At a corner whose own window holds no site of a colour, that
+colour's estimate is the fixed ratio's (section 3.2), which the base leaves
+to the solver. A highlight pixel skips the solver, so there the colour takes
+the neighbouring window's average outright (section 8.5). At
+``WINDOW_COLS = 7`` the own window always holds a site of each colour.
+
+8.5 Blend and output
+--------------------
+
+A pixel is a highlight pixel when ``ENABLE`` is 1 and ``Wc > KNEE``, that is
+when ``ENABLE`` is 1 and ``w > 0``. A highlight pixel skips the solver's
+correction for all three channels and leaves with:
+
+::
+
+   w_K   = 256                                           if the own window holds no K site
+         = w                                             otherwise
+   K_out = x(r, c)                                       if the centre is a K site
+         = est_K + (((avg_K - est_K) * w_K + 128) >> 8)  otherwise
+   W_out = Wc
+
+``est_K`` is the estimate of section 3.2 before the solver, and the own
+window is the pixel's ratio window of section 3.2, before the border rule.
+Where that window holds no ``K`` site, ``est_K`` comes from the fixed ratio
+and carries no colour, so the channel takes ``avg_K`` outright. The
+difference is signed 13 bits, the product signed 21 bits and the shifted
+term signed 13 bits. The result always lies between ``est_K`` and
+``avg_K``, so it needs no clamp, and at ``w_K = 256`` it is ``avg_K``
+exactly. The native channel keeps its raw sample as in the base.
+
+The blended value takes the place of ``est_K + delta_K`` and its clamp on
+every path to ``K_out``, whatever the value of ``D`` in section 3.3,
+``D = 0`` included. ``K_out`` of a highlight pixel therefore equals the value
+above exactly.
+
+Every other pixel leaves as in section 3.3.
+
+8.6 Clipped-pixel count
+-----------------------
+
+An output pixel is clipped when its ``W_out`` is 4095. The count covers every
+output beat that is presented, whether or not ``ENABLE`` is set and whether or
+not ``m_axis_tready`` takes it. The count is captured into ``CLIP_COUNT`` at
+the ``clk`` edge at which ``FRAME_COUNT`` counts the frame, with the frame's
+last beat included, and restarts from zero at the same edge. ``CLIP_COUNT``
+therefore holds the count of the last complete output frame. The interface
+description, section 3.4, gives the width, the capture edge and the reset
+behaviour.
+
+8.7 Units
+---------
+
+The revision is built from the base sources. The table lists the units that
+are added or changed. Units shared with the base take a parameter
+``HIGHLIGHT_RECOVERY``, 0 in the base, and the base must still elaborate to
+its frozen netlist, which is checked by equivalence.
+
+=====================  ==========  ============================================
+Module                 Instances   Change
+=====================  ==========  ============================================
+``rgbw_demosaic_hr``   1           New top level, same ports as the base
+``slope_divider``      1           New, serial divider for the slope
+``channel_average``    3           New, table, ``S * M[n]``, average delay
+                                   line with the taps of section 8.4
+``highlight_blend``    1           New, weight, highlight flag, three blends
+``ratio_unit``         3           Gives ``S`` to the average
+``solver``             1           Gives delayed ``Wc`` and ``est_K``, takes
+                                   the blended values into its last stages
+``frame_control``      1           Counts ``n`` from the colour masks, column
+                                   flags, centre colour and own-window flags
+                                   in the tag pipe
+``pixel_output``       1           Clip counter and capture
+``config_shadow``      1           ``KNEE`` and ``ENABLE`` in the shadow
+``axil_regs``          1           ``HIGHLIGHT``, ``CLIP_COUNT`` and ``ID``
+=====================  ==========  ============================================
+
+Every new register group that moves on a strobe is clocked through a
+``clock_gate`` as in section 7.2. The slope divider and the clip counter run
+on ``clk`` cycles, like the shadow and status.
+
+8.8 Pipeline
+------------
+
+The highlight path runs beside the ratio units and the solver, and hands its
+result to the solver's last stages. The table gives its steps in strobes
+after the ratio window centre, on the count that the solver uses.
+
+======  ======================================================================
+Time    Step
+======  ======================================================================
+1       ``n`` of each channel, counted from the colour masks of the tag pipe,
+        and ``M[n]`` and ``F[n]`` looked up. A flag for each channel whose
+        count is 0 travels with the pixel as its own-window flag.
+2       ``S`` of each channel (ratio units)
+3-4     ``avg_K`` of the window at that strobe, with the multiply
+        ``S * M[n]`` split over two stages
+5-14    Average delay line, read at time 13 at the taps of columns
+        ``c - 1``, ``c`` and ``c + 1``
+11-12   Weight ``w`` and highlight flag from the solver's delayed ``Wc``
+14      Difference ``avg_K - est_K``, with ``est_K`` from the solver's delay,
+        forced to 0 for the native channel, and ``w_K`` selected
+15      Product term ``((avg_K - est_K) * w_K + 128) >> 8`` and the blended
+        value
+16-19   Blended value merged into the solver's last stages in place of
+        ``est_K + delta_K`` for a highlight pixel
+19      Solver output
+======  ======================================================================
+
+``n`` depends only on the position, the mosaic phase and the borders, so it
+is known from the tag pipe before the ratio units give ``S``. How the blended
+value is merged into the solver's last stages is left to the implementation,
+but the output of a highlight pixel must equal section 8.5 for every ``D``.
+The averages of columns 1 and ``W - 2`` are one strobe away from those of
+columns 0 and ``W - 1`` in the delay line, so the rule of section 8.4 adds
+one tap and no cycle at the output.
+
+8.9 Latency
+-----------
+
+The revision keeps every stage of section 4.4, so the drain stays at
+``D = 29`` strobes and the horizontal blanking at 32 cycles. The table
+compares the two revisions at ``WINDOW_COLS = 5``.
+
+==========================================  ======  ========
+Stage                                        Base    Revision
+==========================================  ======  ========
+Input to the ratio window centre             11      11
+Ratio units                                  12      12
+Solver, with the highlight path beside it    7       7
+Output register                              1       1
+Total                                        31      31
+Bound (beyond four line periods)             40      40
+Reserve                                      9       9
+==========================================  ======  ========
+
+8.10 Size
+---------
+
+The size of the revision is known only as an estimate, made from the plan
+before its RTL. It takes the scan flip-flop at 63.5 um2 and the other cells
+at the base netlist's mean of about 12 um2. The table gives the estimate by
+part.
+
+===========================================  ==========  ===========  ==========
+Part                                         Flip-flops  Other cells  Area (um2)
+===========================================  ==========  ===========  ==========
+Slope divider, ``HIGHLIGHT`` and its shadow  60          250          6,800
+Weight and highlight flag                    45          650          10,700
+Three averages with their delay lines        530         2,900        68,500
+Three blends                                 80          1,650        24,900
+Tags, solver select, clip counter            75          300          8,400
+Total                                        790         5,750        119,300
+===========================================  ==========  ===========  ==========
+
+The three multiplies ``S * M[n]`` of the averages and their delay lines,
+which hold each average for the ten strobes until the estimate is ready, are
+the largest items.
+
+Every comparison in this section is made against the base netlist at RTL
+freeze, which has 764,042 um2 of standard cells with scan flip-flops and so a
+free area of 1,528,084 um2 at 50% utilization. The estimate adds 15.6%, and the
+revision reads about 57.8% utilization in the base outline. With the 8 points
+of repair and clock tree the mean region density would reach about 66%. The
+estimate therefore exceeds the 8% of added logic that the customer allowed,
+and the 54% for which the outline was planned (section 9.1).
+
+The binding target is the density budget of section 9.3, 65% in every
+placement region after repair, and not the 8%. Whether the revision meets it
+is settled by its layout, whose density check will report the result.
+
+8.11 Floorplan
+--------------
+
+The revision keeps the die, core, pins, macro placement and orientation,
+channels, spine, power grid and the clock trunk of the base. The average
+delay lines and the blend arithmetic are narrow, so they go to the channels
+with the base's narrow arithmetic and delay registers, and the spine does not
+grow (Design Review, case DR-7). The added registers hang on the existing
+clock taps, about 790 sinks on top of the base's 6,435. The 65% density
+budget of section 9.3 applies to every placement region of the revision.
 
 9 Floorplan
 ===========
@@ -438,23 +754,27 @@ Utilization is the standard-cell area of the synthesized netlist with scan
 flip-flops, over the core area outside the macros and their halos. The
 macros are left out so that the later revision, with about 8% more logic,
 reads about 54% in the same outline. The floorplan script derives the outline
-from the netlist in this order, and the table gives the figures of run R02.
+from the netlist in this order. The table gives the figures of the netlist
+frozen at commit ``260d5de`` (run R04), from which the outline is fixed.
 
 =========================================  =====================
 Quantity                                   Value
 =========================================  =====================
-Standard-cell area with scan flip-flops    772,650 um2
-Free area at 50%                           1,545,299 um2
+Standard-cell area with scan flip-flops    764,042 um2
+Free area at 50%                           1,528,084 um2
 Macro area (10 x 784.48 x 191.34 um)       1,501,024 um2
 Halo area (10 um at pin edges and spine)   98,582 um2
-Core area                                  3,144,905 um2
-Die (3:2, ring of 20 um outside the core)  2228.16 x 1485.54 um
-Core                                       2187.84 x 1440.18 um
+Core area needed                           3,127,690 um2
+Die (3:2, ring of 20 um outside the core)  2222.40 x 1481.76 um
+Die area                                   3,293,063 um2
+Core                                       2182.08 x 1436.40 um
+Utilization in that core                   49.78%
 =========================================  =====================
 
 The die is set first at 3:2, and the core is inset by the ring on the site
-grid, so the core itself is slightly wider than 3:2. The outline is fixed at
-RTL freeze from these figures.
+grid, so the core itself is slightly wider than 3:2. The core that the site
+grid gives is a little larger than the area needed, so utilization reads
+just under 50%.
 
 9.2 Macros, channels and spine
 ------------------------------
@@ -470,13 +790,13 @@ edge halos, divided by three:
 
 ::
 
-   (1440.18 - 5 x 191.34 - 5 x 10) / 3 = 144.5 um   (at least 80 um)
+   (1436.40 - 5 x 191.34 - 5 x 10) / 3 = 143.2 um   (at least 80 um)
 
 The spine is the core width less two macro widths and two spine halos:
 
 ::
 
-   2187.84 - 2 x (784.48 + 10) = 598.9 um
+   2182.08 - 2 x (784.48 + 10) = 593.1 um
 
 The west column holds B1 to B5 and the east column B6 and W1 to W4, so that
 the raw cascade runs up the west side and the W cascade up the east side.
