@@ -58,18 +58,24 @@ proc clock_branches {clock} {
 # ============================================================================
 
 # The tree is balanced at the slow corner, where its limits are set. Before
-# routing, the flow estimates every clock wire there at one resistance,
+# routing, the platform estimates every clock wire there at one resistance,
 # while the nets above the leaves are routed on the trunk layers only, where
 # a wire is several times faster. A long branch then gains on a short one
 # once routed. Each arrival is therefore the mean of the wire models listed
 # in ::clock_wire_models, so that the balance holds for either. With no
 # model listed, the parasitics as loaded are used (extracted, on the routed
-# block). The platform's model is left in place.
+# block).
+#
+# Both models keep the platform's values. On them the balanced tree of run
+# R08 read a mean arrival of 2.578 ns, and its routed sign-off median was
+# 2.55 ns. The flow's own values are fitted to signal nets, and on them the
+# same kind of tree read 0.45 ns later (run R12), because the trunk nets run
+# at double width and spacing on Metal4 and Metal5. The caller loads the
+# flow's values again after the balance.
 proc use_wire_model {model} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
   if {$model eq "layers"} {
     set_wire_rc -clock -layers [split $::env(DMS_TRUNK_LAYERS) -]
-  } else {
-    source $::env(LAYER_PARASITICS_FILE)
   }
   estimate_parasitics -placement
 }

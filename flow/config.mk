@@ -6,7 +6,22 @@
 FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
 
-export DESIGN_NAME     = rgbw_demosaic
+# Design description, relative to the project: design.json for the base, or
+# a revision's. It gives the top and the sources.
+export DMS_DESIGN_JSON ?= design.json
+
+# The flow expands every variable when it lists them, so the reader is a
+# plain command and not a function.
+DMS_DESIGN_ENTRY := python3 -c 'import json,sys; entry = json.load(open(sys.argv[1]))[sys.argv[2]]; \
+                      print(entry if isinstance(entry, str) else " ".join(entry))' $(PROJECT_DIR)/$(DMS_DESIGN_JSON)
+
+DMS_TOP := $(shell $(DMS_DESIGN_ENTRY) top)
+ifeq ($(DMS_TOP),)
+  $(error $(PROJECT_DIR)/$(DMS_DESIGN_JSON) gives no top)
+endif
+
+# Results of every revision sit under the base's nickname
+export DESIGN_NAME     = $(DMS_TOP)
 export DESIGN_NICKNAME = rgbw_demosaic
 export PLATFORM        = ihp-sg13g2
 
@@ -14,7 +29,10 @@ export PLATFORM        = ihp-sg13g2
 # Sources and constraints
 # ----------------------------------------------------------------------------
 
-RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json)
+RTL_FILES := $(shell $(DMS_DESIGN_ENTRY) files)
+ifeq ($(RTL_FILES),)
+  $(error $(PROJECT_DIR)/$(DMS_DESIGN_JSON) lists no sources)
+endif
 
 export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))
 export SDC_FILE      ?= $(PROJECT_DIR)/constraints/flow.sdc
@@ -118,7 +136,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 
 # Timing-driven placement keeps the buffers of its own repair, which cut
 # the resize step's buffers from 3,984 to 251 and the fanout misses from 707
-# to 89 (run R09).
+# to 89 (run R11).
 export GPL_TIMING_DRIVEN      = 1
 
 # ----------------------------------------------------------------------------

@@ -109,6 +109,9 @@ for {set pass 1} {$pass <= $::env(DMS_BALANCE_PASSES)} {incr pass} {
   if {[pad_input $register_root $offset [expr {[lindex $::clock_pad_cells end] / 2}]] == 0} break
 }
 
+# The flow's own wire values again, for the repair below
+source $::env(LAYER_PARASITICS_FILE)
+
 # The new nets between padding cells inherit the trunk rule, which only the
 # trunk keeps
 foreach net [[ord::get_db_block] getNets] {
