@@ -73,3 +73,58 @@ The block has one supply pair, VDD and VSS, at 1.2 V nominal. The SRAM array
 supply joins VDD inside the block. The supply pins are the block's TopMetal1
 straps. TopMetal2 is left entirely to the chip, and the chip's TopMetal2
 straps must land on those TopMetal1 straps.
+
+The block's drop figure assumes the chip's TopMetal2 grid given in the table,
+fed at every crossing with a TopMetal1 strap of the same net. A coarser chip
+grid raises the block's drop.
+
+=============================  ==============================================
+Chip TopMetal2 strap           Value
+=============================  ==============================================
+Width                          10 um
+Pitch, each net                150 um, horizontal
+First VDD strap                37.5 um above the block's lower edge
+First VSS strap                112.5 um above the block's lower edge
+=============================  ==============================================
+
+The static drop limit of 3% on each net is shared between the levels, since
+their drops add. The block takes 1% of VDD (12 mV) and 1% of VSS as its share
+and leaves 2% to the chip's grid and package. Its measured drop on the
+sustained workload is in the run records and the README.
+
+7 Views
+=======
+
+``make handoff`` writes the views of the base revision, and ``make
+REVISION=hr handoff`` those of ``rgbw_demosaic_hr``, from the routed
+database of the same checkout. The table lists them and says which rest on
+an estimate.
+
+==================  ==========================================================
+View                Content and basis
+==================  ==========================================================
+GDS, LEF            The routed layout and its abstract, pins on Metal2 to
+                    Metal5 at the edges given in the interface description
+Netlist             The routed netlist with scan
+SPEF                Typical: the flow's nominal extraction, equal net for net
+                    to the sign-off extraction. Slow and fast: the typical
+                    capacitance scaled by 1.12 and 0.88 with the resistance
+                    kept, as the sign-off corners do
+Liberty             Slow, typical and fast timing models in functional mode,
+                    each written in a session of its own from the SPEF of its
+                    corner. The checks are scalar, and the models carry no
+                    shift-mode arcs
+SDC                 One file a mode, with the port budgets counted from the
+                    mean clock arrival of the routed tree
+Pin order           Edge and order of every pin
+==================  ==========================================================
+
+The SRAM Liberty of the kit gives ``A_DOUT`` a ``max_capacitance`` of 6.4e-14
+in a library whose unit is the pF, a unit slip for 0.064 pF. The flow and the
+views use 0.064 pF, and a chip flow that reads the kit's file must make the
+same correction, or its repair stops on those pins.
+
+The Liberty models rest on the scaled extraction for the slow and fast
+corners, and their clock latencies are those of the routed tree, so the
+chip's tree must balance to the latency that the model gives at each
+corner.
