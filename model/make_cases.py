@@ -6,6 +6,7 @@
 
 import argparse
 import dataclasses
+import functools
 import pathlib
 
 import numpy as np
@@ -14,7 +15,8 @@ import rgbw_model as model
 from rgbw_model import (Beat, Config, Op, AXI_WRITE, AXI_READ, CORE_RESET, REGISTER_RESET,
                         TREADY_LOW, END_OF_RUN, OKAY, SLVERR, EITHER, CTRL, STATUS, FRAME_COUNT,
                         ID, LINE_WIDTH, FRAME_HEIGHT, MOSAIC_PHASE, INFILL_THRESHOLD, COEF_A,
-                        COEF_B, COEF_C, CONFIDENCE, DROP, EARLY_SOF, LINE_ERR, OVERRUN, BUSY)
+                        COEF_B, COEF_C, CONFIDENCE, DROP, EARLY_SOF, LINE_ERR, OVERRUN, BUSY,
+                        HIGHLIGHT, CLIP_COUNT)
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -124,11 +126,41 @@ def random_image(generator, width, height, phase_row=0, phase_col=0):
 
 
 # ============================================================================
+# Revisions
+# ============================================================================
+
+@dataclasses.dataclass(frozen=True)
+class Revision:
+    prefix:    str
+    highlight: bool
+    id_value:  int
+
+    @property
+    def shadowed_reset(self):
+        return model.SHADOWED_HR_RESET if self.highlight else model.SHADOWED_RESET
+
+    def enabled(self, config, knee):
+        """The configuration with highlight recovery on at `knee`, in the
+        revision only."""
+        if not self.highlight:
+            return config
+        return dataclasses.replace(config, highlight_knee=knee, highlight_enable=1)
+
+
+BASE = Revision(prefix="", highlight=False, id_value=model.ID_VALUE)
+HR   = Revision(prefix="hr_", highlight=True, id_value=model.ID_VALUE_HR)
+
+
+def highlight_word(knee, enable):
+    return knee | enable << model.ENABLE_BIT
+
+
+# ============================================================================
 # Run description
 # ============================================================================
 
-def register_values(config):
-    return {
+def register_values(config, highlight=False):
+    values = {
         LINE_WIDTH:       config.line_width,
         FRAME_HEIGHT:     config.frame_height,
         MOSAIC_PHASE:     config.phase_row | config.phase_col << 2,
@@ -138,6 +170,9 @@ def register_values(config):
         COEF_C:           config.coef_c,
         CONFIDENCE:       config.confidence_shift | config.confidence_base << 8,
     }
+    if highlight:
+        values[HIGHLIGHT] = highlight_word(config.highlight_knee, config.highlight_enable)
+    return values
 
 
 class Sent:
@@ -162,8 +197,9 @@ class Sent:
 
 
 class Run:
-    def __init__(self, name, seed):
-        self.name = name
+    def __init__(self, name, seed, revision=BASE):
+        self.revision = revision
+        self.name = revision.prefix + name
         self.random = np.random.default_rng(seed)
         self.beats = {}
         self.ops = []
@@ -218,7 +254,7 @@ class Run:
     def program(self, config, at=None, apply=True):
         if at is not None:
             self.next_access = at
-        for address, value in register_values(config).items():
+        for address, value in register_values(config, self.revision.highlight).items():
             self.write(address, value)
         if apply:
             self.write(CTRL, 1)
@@ -239,7 +275,8 @@ class Run:
     def finish(self, end, window_cols=5):
         self.end = end
         self.ops.append(Op(cycle=end, kind=END_OF_RUN))
-        self.result = model.simulate(self.beats, self.ops, end, window_cols)
+        self.window_cols = window_cols
+        self.result = model.simulate(self.beats, self.ops, end, window_cols, self.revision.highlight)
         self.ops = self.result.ops
         for op, response, value, mask in self.intents:
             where = f"{self.name}: access to 0x{op.address:02X} at cycle {op.cycle}"
@@ -256,6 +293,9 @@ class Run:
 
     def frames(self):
         return self.result.frames
+
+    def beats_of(self, frame):
+        return model.frame_beats(frame, self.window_cols, self.revision.highlight)
 
 
 def place_lines(start, lines, blank=HBLANK):
@@ -294,11 +334,13 @@ def sized(config, image):
 # 1 workload
 # ============================================================================
 
-def run_workload():
-    run = Run("workload", 101)
-    config = Config(line_width=1920, frame_height=8)
+def run_workload(revision=BASE):
+    run = Run("workload", 101, revision)
+    config = revision.enabled(Config(line_width=1920, frame_height=8), knee=model.KNEE_RESET)
     run.write(LINE_WIDTH, 1920)
     run.write(FRAME_HEIGHT, 8)
+    if revision.highlight:
+        run.write(HIGHLIGHT, highlight_word(config.highlight_knee, 1))
     run.write(CTRL, 1)
 
     start = 64
@@ -311,6 +353,10 @@ def run_workload():
     done = sent.last + 4 * sent.period + DRAIN + 2
     run.read(STATUS, at=done + 16, value=0, mask=0x10F)
     run.read(FRAME_COUNT, response=OKAY, value=3, mask=0xFFFF)
+    if revision.highlight:
+        clips = model.clipped_pixels(image, config)
+        assert clips > 0
+        run.read(CLIP_COUNT, value=clips, mask=0xFFFFFFFF)
     run.finish(run.next_access + END_MARGIN)
 
     frames = run.frames()
@@ -530,10 +576,11 @@ def run_flush():
 # 5 core_reset
 # ============================================================================
 
-def run_core_reset():
-    run = Run("core_reset", 505)
+def run_core_reset(revision=BASE):
+    run = Run("core_reset", 505, revision)
     config = Config(line_width=48, frame_height=6, coef_a=380, coef_b=320, coef_c=324,
                     confidence_shift=5, confidence_base=2)
+    config = revision.enabled(config, knee=2800)
     run.program(config)
 
     def image():
@@ -561,7 +608,7 @@ def run_core_reset():
     run.write(COEF_B, 310, at=reset - 6)
     run.core_reset(reset, 4)
     run.read(STATUS, at=reset + 2, response=SLVERR, value=0, mask=0xFFFFFFFF)
-    run.read(ID, at=reset + 8, value=model.ID_VALUE, mask=0xFFFFFFFF)
+    run.read(ID, at=reset + 8, value=revision.id_value, mask=0xFFFFFFFF)
     run.read(FRAME_COUNT, value=0, mask=0xFFFF)
 
     # Start of frame in the first cycle after rst_n rises (discarded), and at
@@ -620,10 +667,11 @@ def early_line(line, length):
 # 6 axil_reset
 # ============================================================================
 
-def run_axil_reset():
-    run = Run("axil_reset", 606)
+def run_axil_reset(revision=BASE):
+    run = Run("axil_reset", 606, revision)
     config = Config(line_width=48, frame_height=6, phase_row=2, phase_col=1, infill_threshold=30,
                     coef_a=350, coef_b=340, coef_c=334, confidence_shift=6, confidence_base=1)
+    config = revision.enabled(config, knee=3000)
     run.program(config)
 
     def image():
@@ -635,6 +683,8 @@ def run_axil_reset():
     run.register_reset(middle, 8)
     run.read(LINE_WIDTH, at=middle + 8, value=1920, mask=0xFFFFFFFF)
     run.read(STATUS, at=middle + 20, value=1 << BUSY, mask=0x10F)
+    if revision.highlight:
+        run.read(HIGHLIGHT, value=model.KNEE_RESET, mask=0xFFFFFFFF)
     sent = run.send_frame(sent.next_start, image())
     sent = run.send_frame(sent.next_start, image())
 
@@ -693,10 +743,11 @@ def run_axil_reset():
 # 7 both_resets
 # ============================================================================
 
-def run_both_resets():
-    run = Run("both_resets", 707)
+def run_both_resets(revision=BASE):
+    run = Run("both_resets", 707, revision)
     config = Config(line_width=40, frame_height=6, phase_row=1, phase_col=3, infill_threshold=90,
                     coef_a=330, coef_b=360, coef_c=334, confidence_shift=7, confidence_base=0)
+    config = revision.enabled(config, knee=2600)
     run.program(config)
 
     def image():
@@ -705,7 +756,7 @@ def run_both_resets():
     start = 100
     for core_offset in (0, 3, -5):
         sent = run.send_frame(start, image())
-        run.read(ID, at=sent.start + 30, value=model.ID_VALUE, mask=0xFFFFFFFF)
+        run.read(ID, at=sent.start + 30, value=revision.id_value, mask=0xFFFFFFFF)
 
         # Both resets at a random point of the next frame, whose input stops
         # there
@@ -754,10 +805,12 @@ def run_both_resets():
 # 8 ranges
 # ============================================================================
 
-def run_ranges():
-    run = Run("ranges", 808)
-    resets = {CTRL: 0, STATUS: 0, FRAME_COUNT: 0, ID: model.ID_VALUE}
-    resets.update(model.SHADOWED_RESET)
+def run_ranges(revision=BASE):
+    run = Run("ranges", 808, revision)
+    resets = {CTRL: 0, STATUS: 0, FRAME_COUNT: 0, ID: revision.id_value}
+    resets.update(revision.shadowed_reset)
+    if revision.highlight:
+        resets[CLIP_COUNT] = 0
     for address, value in resets.items():
         run.read(address, value=value, mask=0xFFFFFFFF)
 
@@ -785,6 +838,23 @@ def run_ranges():
         run.write(address, data, strobe, response=response)
         run.read(address, value=after, mask=0xFFFFFFFF)
 
+    # HIGHLIGHT: KNEE 4095 and reserved bits refused on the merged word
+    if revision.highlight:
+        for data, strobe, response, after in (
+                (0x00000FFE, 0b1111, OKAY, 0x00FFE),
+                (0x00000FFF, 0b1111, SLVERR, 0x00FFE),
+                (0x00010000, 0b0100, OKAY, 0x10FFE),
+                (0x000000FF, 0b0001, SLVERR, 0x10FFE),
+                (0x00000000, 0b0010, OKAY, 0x100FE),
+                (0x00001000, 0b0010, SLVERR, 0x100FE),
+                (0x00020000, 0b0100, SLVERR, 0x100FE),
+                (0x80000000, 0b1000, SLVERR, 0x100FE),
+                (0xFFFFFFFF, 0b0000, OKAY, 0x100FE),
+                (0x00000000, 0b1111, OKAY, 0x00000),
+                (0x00010123, 0b1111, OKAY, 0x10123)):
+            run.write(HIGHLIGHT, data, strobe, response=response)
+            run.read(HIGHLIGHT, value=after, mask=0xFFFFFFFF)
+
     # Split writes and held responses. The range check and byte merge take
     # the held half of the write, and the response holds until taken.
     for address, data, strobe, lag, late, hold, response, after in (
@@ -797,12 +867,19 @@ def run_ranges():
         run.read(address, response=SLVERR if address == 0x31 else OKAY, value=after, mask=0xFFFFFFFF, hold=lag)
 
     # Unmapped addresses and read-only registers
-    run.read(0x30, response=SLVERR, value=0, mask=0xFFFFFFFF)
+    if revision.highlight:
+        run.read(0x30, value=0x10123, mask=0xFFFFFFFF)
+        run.read(0x38, response=SLVERR, value=0, mask=0xFFFFFFFF)
+        run.write(CLIP_COUNT, 0xFFFFFFFF, response=OKAY)
+        run.read(CLIP_COUNT, value=0, mask=0xFFFFFFFF)
+    else:
+        run.read(0x30, response=SLVERR, value=0, mask=0xFFFFFFFF)
     run.read(0xFC, response=SLVERR, value=0, mask=0xFFFFFFFF)
     run.write(0x40, 0xFFFFFFFF, response=SLVERR)
-    run.write(ID, 0, response=EITHER)
-    run.read(ID, value=model.ID_VALUE, mask=0xFFFFFFFF)
-    run.write(FRAME_COUNT, 0xFFFF, response=EITHER)
+    read_only = OKAY if revision.highlight else EITHER
+    run.write(ID, 0, response=read_only)
+    run.read(ID, value=revision.id_value, mask=0xFFFFFFFF)
+    run.write(FRAME_COUNT, 0xFFFF, response=read_only)
     run.read(FRAME_COUNT, value=0, mask=0xFFFFFFFF)
 
     # Smallest frame, on the set above (first start of frame after reset)
@@ -810,11 +887,13 @@ def run_ranges():
     run.write(FRAME_HEIGHT, 4)
     first = Config(line_width=4, frame_height=4, phase_row=2, phase_col=1, infill_threshold=0x7FFF,
                    coef_a=0xA23, coef_b=0x123, coef_c=1024, confidence_shift=8, confidence_base=15)
+    first = revision.enabled(first, knee=0x123)
     start = run.next_access + 10
     sent = run.send_frame(start, random_image(run.random, 4, 4, 2, 1))
 
     second = Config(line_width=4, frame_height=4, phase_row=3, phase_col=3, infill_threshold=10,
                     coef_a=300, coef_b=400, coef_c=324, confidence_shift=2, confidence_base=3)
+    second = revision.enabled(second, knee=1000)
     run.program(second, at=sent.start + 40)
     sent = run.send_frame(sent.next_start, random_image(run.random, 4, 4, 3, 3))
     run.read(FRAME_COUNT, at=sent.next_start, value=2, mask=0xFFFF)
@@ -995,8 +1074,9 @@ def run_idle():
 # 12 random
 # ============================================================================
 
-def run_random():
-    run = Run("random", 1212)
+def run_random(revision=BASE):
+    run = Run("random", 1212, revision)
+    knees = np.random.default_rng(1212 * 1000 + 99)
     start = 200
     plans = []
     sent = None
@@ -1013,6 +1093,9 @@ def run_random():
                         coef_c=int(generator.integers(0, 4096)),
                         confidence_shift=int(generator.integers(0, 16)),
                         confidence_base=int(generator.integers(0, 16)))
+        if revision.highlight:
+            knee = int(knees.choice([0, 1, 2047, 3584, 4093, 4094, knees.integers(1500, 4000)]))
+            config = dataclasses.replace(config, highlight_knee=knee, highlight_enable=int(knees.random() < 0.8))
         plans.append(config)
         image = random_image(generator, config.line_width, config.frame_height, config.phase_row, config.phase_col)
 
@@ -1032,6 +1115,502 @@ def run_random():
     return run
 
 
+# ============================================================================
+# Highlight recovery: images
+# ============================================================================
+
+def settled(sent):
+    """First access slot once APPLY reads 0 after the load of a frame."""
+    return model.apply_last_one(sent.start) + 2
+
+
+def knee_image(generator, config):
+    """Four stripes of W at the knee, one above it, 4094 and 4095, under
+    colour at a fraction of W, and a last row of W scattered about the knee."""
+    height, width = config.frame_height, config.line_width
+    knee = config.highlight_knee
+    white = np.zeros((height, width), dtype=np.int64)
+    stripe = width // 4
+    for index, level in enumerate((knee, knee + 1, 4094, 4095)):
+        white[:, index * stripe:(index + 1) * stripe] = level
+    white[-1] = np.clip(knee + generator.integers(-3, 4, size=width), 0, 4095)
+    planes = [np.clip(np.rint(white * gain + generator.normal(0, 40, size=white.shape)), 0, 4095).astype(np.int64)
+              for gain in generator.uniform(0.2, 0.45, size=3)]
+    return mosaic(planes + [white], config.phase_row, config.phase_col)
+
+
+def disc_image(width, height, centre, radius, edge, tint, phase_row=0, phase_col=0):
+    """A clipped disc of W and colour with a raised-cosine edge over a dim
+    shaded background."""
+    y, x = np.mgrid[0:height, 0:width].astype(float)
+    distance = np.hypot(x - centre[0], y - centre[1])
+    level = np.clip((radius + edge - distance) / edge, 0.0, 1.0)
+    soft = 0.5 - 0.5 * np.cos(np.pi * level)
+    shade = 1.0 + 0.3 * x / width - 0.2 * y / height
+    planes = []
+    for base, gain in zip((260, 300, 240), tint):
+        planes.append(base * shade + soft * 5200 * gain)
+    planes.append(planes[0] + planes[1] + planes[2])
+    planes = [np.clip(np.rint(plane), 0, 4095).astype(np.int64) for plane in planes]
+    return mosaic(planes, phase_row, phase_col)
+
+
+def led_image(generator, config, spots, white):
+    """Dark background with square spots of one colour at 4095 and the
+    other two low, under W at `white`."""
+    height, width = config.frame_height, config.line_width
+    planes = [np.clip(np.rint(40 + generator.normal(0, 6, size=(height, width))), 0, 4095).astype(np.int64)
+              for _ in range(3)]
+    planes.append(planes[0] + planes[1] + planes[2])
+    for row, col, colour, size in spots:
+        block = (slice(row, row + size), slice(col, col + size))
+        for other in (model.RED, model.GREEN, model.BLUE):
+            planes[other][block] = 4095 if other == colour else 150
+        planes[model.WHITE][block] = white
+    return mosaic(planes, config.phase_row, config.phase_col)
+
+
+def clip_corners(generator, image, config):
+    """Sets every W site of the 3 x 3 block at each corner to 4095 and the
+    colour sites there to bright random values."""
+    height, width = image.shape
+    colours = model.colour_map(height, width, config.phase_row, config.phase_col)
+    image = image.copy()
+    for rows in (slice(0, 3), slice(height - 3, height)):
+        for cols in (slice(0, 3), slice(width - 3, width)):
+            block = colours[rows, cols]
+            bright = generator.integers(1800, 4096, size=block.shape)
+            image[rows, cols] = np.where(block == model.WHITE, 4095, bright)
+    return image
+
+
+def own_window_lacks_colour(config, row, col, window_cols=5):
+    """True when the window of (row, col) holds no site of some colour."""
+    colours = model.colour_map(config.frame_height, config.line_width, config.phase_row, config.phase_col)
+    west, east = model.window_reach(window_cols)
+    sites = {int(model.window_site(colours, dr, dc)[row, col])
+             for dr in range(-2, 3) for dc in range(-west, east + 1)}
+    return not {model.RED, model.GREEN, model.BLUE} <= sites
+
+
+def highlight_pixels(image, config):
+    x = np.asarray(image, dtype=np.int64) & model.PIXEL_MAX
+    colours = model.colour_map(config.frame_height, config.line_width, config.phase_row, config.phase_col)
+    Wf = model.white_infill(x, colours, config.infill_threshold)
+    return int((Wf > config.highlight_knee).sum())
+
+
+def predicted_last_beat(sent, config):
+    """Edge of the last output beat of an unbroken frame."""
+    period = max(sent.period, config.line_width + DRAIN + 2)
+    return sent.line_first[-1] + 4 * period + config.line_width - 1 + DRAIN
+
+
+# ============================================================================
+# 13 hr_sweep
+# ============================================================================
+
+KNEE_SWEEP = (0, 1, 2047, 3584, 4031, 4093, 4094)
+
+
+def run_knee_sweep():
+    run = Run("sweep", 1313, HR)
+    plans = []
+    for index, knee in enumerate(KNEE_SWEEP):
+        plans.append(Config(line_width=24, frame_height=6, phase_row=index % 4, phase_col=(index + 1) % 4,
+                            infill_threshold=int(run.random.integers(0, 120)),
+                            coef_a=int(run.random.integers(300, 400)), coef_b=int(run.random.integers(300, 400)),
+                            coef_c=int(run.random.integers(300, 400)), confidence_shift=6,
+                            confidence_base=index % 2, highlight_knee=knee, highlight_enable=1))
+
+    run.program(plans[0])
+    start = 200
+    unweighted = 0
+    for index, config in enumerate(plans):
+        image = knee_image(run.random, config)
+        whites = image[model.colour_map(6, 24, config.phase_row, config.phase_col) == model.WHITE]
+        assert {config.highlight_knee, config.highlight_knee + 1, 4094, 4095} <= set(whites.tolist())
+        unweighted += solver_unweighted_highlights(image, config)
+        sent = run.send_frame(start, sized(config, image))
+        start = sent.next_start
+        if index + 1 < len(plans):
+            run.program(plans[index + 1], at=settled(sent))
+            assert run.next_access < start
+    run.read(FRAME_COUNT, at=start, value=len(plans), mask=0xFFFF)
+    run.finish(run.next_access + END_MARGIN)
+    assert [frame.config for frame in run.frames()] == plans
+    assert unweighted > 0
+    return run
+
+
+def solver_unweighted_highlights(image, config):
+    """Highlight pixels at which every correction weight is 0 (D = 0)."""
+    x = np.asarray(image, dtype=np.int64) & model.PIXEL_MAX
+    colours = model.colour_map(config.frame_height, config.line_width, config.phase_row, config.phase_col)
+    Wf = model.white_infill(x, colours, config.infill_threshold)
+    weights = [model.ratio_unit(x, Wf, colours, colour, 5, config.confidence_shift, config.confidence_base)[1]
+               for colour in (model.RED, model.GREEN, model.BLUE)]
+    D = config.coef_a * weights[0] + config.coef_b * weights[1] + config.coef_c * weights[2]
+    return int(((D == 0) & (model.blend_weight(Wf, config.highlight_knee) > 0)).sum())
+
+
+# ============================================================================
+# 14 hr_headlight
+# ============================================================================
+
+def run_headlight():
+    run = Run("headlight", 1414, HR)
+    shots = (
+        (Config(line_width=96, frame_height=24, highlight_knee=3584, highlight_enable=1),
+         (40.3, 11.6), 7.0, 6.0, (1.0, 1.0, 0.95)),
+        (Config(line_width=64, frame_height=16, phase_row=1, phase_col=2, highlight_knee=2047,
+                highlight_enable=1), (2.0, 1.0), 6.0, 5.0, (1.0, 0.9, 0.7)),
+        (Config(line_width=72, frame_height=20, phase_row=3, phase_col=1, infill_threshold=20,
+                coef_a=360, coef_b=340, coef_c=324, highlight_knee=4031, highlight_enable=1),
+         (70.0, 14.5), 8.0, 7.0, (0.7, 0.9, 1.1)),
+    )
+    start = 200
+    plans = []
+    for index, (config, centre, radius, edge, tint) in enumerate(shots):
+        if index == 0:
+            run.program(config)
+        else:
+            run.program(config, at=settled(sent))
+            start = max(start, run.next_access + 4)
+        image = disc_image(config.line_width, config.frame_height, centre, radius, edge, tint,
+                           config.phase_row, config.phase_col)
+        assert model.clipped_pixels(image, config) > 40 and highlight_pixels(image, config) > 60
+        sent = run.send_frame(start, image)
+        start = sent.next_start
+        plans.append(config)
+    run.read(FRAME_COUNT, at=start, value=len(plans), mask=0xFFFF)
+    run.read(CLIP_COUNT, value=model.clipped_pixels(image, plans[-1]), mask=0xFFFFFFFF)
+    run.finish(run.next_access + END_MARGIN)
+    assert [frame.config for frame in run.frames()] == plans
+    return run
+
+
+# ============================================================================
+# 15 hr_led
+# ============================================================================
+
+def run_led():
+    run = Run("led", 1515, HR)
+    red, green, blue = model.RED, model.GREEN, model.BLUE
+    shots = (
+        (Config(line_width=64, frame_height=16, highlight_knee=3584, highlight_enable=1), 4095,
+         ((2, 3, red, 1), (5, 12, green, 1), (9, 20, blue, 1), (3, 30, red, 2), (11, 38, green, 2),
+          (6, 46, blue, 2), (1, 54, red, 3), (12, 58, green, 3), (0, 0, blue, 2), (14, 62, red, 2),
+          (8, 8, green, 4), (4, 25, blue, 3))),
+        (Config(line_width=48, frame_height=12, phase_row=2, phase_col=3, infill_threshold=10,
+                coef_a=400, coef_b=300, coef_c=324, highlight_knee=2047, highlight_enable=1), 3900,
+         ((1, 1, red, 1), (2, 7, green, 1), (3, 13, blue, 1), (6, 19, red, 2), (8, 25, green, 2),
+          (5, 31, blue, 2), (9, 37, red, 3), (0, 45, green, 3), (10, 0, blue, 2), (9, 44, red, 3))),
+        (Config(line_width=40, frame_height=10, phase_row=1, phase_col=1, highlight_knee=4093,
+                highlight_enable=1), 4095,
+         ((0, 39, red, 1), (9, 0, green, 1), (4, 10, blue, 2), (5, 20, red, 1), (2, 28, green, 3),
+          (7, 33, blue, 3))),
+    )
+    start = 200
+    plans = []
+    for index, (config, white, spots) in enumerate(shots):
+        if index == 0:
+            run.program(config)
+        else:
+            run.program(config, at=settled(sent))
+            start = max(start, run.next_access + 4)
+        image = led_image(run.random, config, spots, white)
+        assert highlight_pixels(image, config) > 0
+        sent = run.send_frame(start, sized(config, image))
+        start = sent.next_start
+        plans.append(config)
+    run.read(FRAME_COUNT, at=start, value=len(plans), mask=0xFFFF)
+    run.finish(run.next_access + END_MARGIN)
+    assert [frame.config for frame in run.frames()] == plans
+    return run
+
+
+# ============================================================================
+# 16 hr_corners
+# ============================================================================
+
+def run_corners():
+    run = Run("corners", 1616, HR)
+    plans = []
+    for index in range(32):
+        residue = index % 16
+        width = 4 + residue % 4 + (8 if index >= 24 else 0)
+        height = 4 + residue // 4 + (4 if index >= 28 else 0)
+        phase = (index * 7 + index // 16) % 16
+        plans.append(Config(line_width=width, frame_height=height, phase_row=phase // 4, phase_col=phase % 4,
+                            infill_threshold=int(run.random.integers(0, 150)),
+                            coef_a=int(run.random.integers(300, 420)), coef_b=int(run.random.integers(300, 420)),
+                            coef_c=int(run.random.integers(300, 420)),
+                            confidence_shift=int(run.random.integers(4, 9)),
+                            confidence_base=int(run.random.integers(0, 3)),
+                            highlight_knee=int(run.random.choice([0, 2047, 3000, 3584, 4031, 4094])),
+                            highlight_enable=1))
+
+    # Same residues as 1918 x 1536 with the phase that leaves no R site in
+    # the bottom right window of the base
+    plans.append(Config(line_width=18, frame_height=8, phase_row=1, phase_col=0,
+                        highlight_knee=3584, highlight_enable=1))
+
+    # Flat fields at 5 x 5 with PR = 0 and PC = 1, whose corner (0, 0) has no
+    # B site in its own window, at the knee, one above it and at clip
+    flats = (3584, 3585, 4095)
+    for level in flats:
+        plans.append(Config(line_width=5, frame_height=5, phase_row=0, phase_col=1, coef_a=341, coef_b=342,
+                            coef_c=341, highlight_knee=3584, highlight_enable=1))
+
+    lacking = 0
+    start = 160
+    run.program(plans[0])
+    for index, config in enumerate(plans):
+        flat = index - (len(plans) - len(flats))
+        if flat >= 0:
+            image = np.full((5, 5), flats[flat], dtype=np.int64)
+        else:
+            image = random_image(run.random, config.line_width, config.frame_height, config.phase_row,
+                                 config.phase_col)
+            image = clip_corners(run.random, image, config)
+        last_row, last_col = config.frame_height - 1, config.line_width - 1
+        for row in (0, last_row):
+            for col in (0, last_col):
+                lacking += own_window_lacks_colour(config, row, col)
+        sent = run.send_frame(start, sized(config, image))
+        start = sent.next_start + 16
+        if index + 1 < len(plans):
+            run.program(plans[index + 1], at=sent.start + 24)
+            assert run.next_access < start
+    run.finish(sent.next_start + END_MARGIN)
+
+    residues = {(frame.config.line_width % 4, frame.config.frame_height % 4) for frame in run.frames()}
+    assert len(residues) == 16 and lacking > 0
+    assert [frame.config for frame in run.frames()] == plans
+    return run
+
+
+# ============================================================================
+# 17 hr_counter
+# ============================================================================
+
+def run_counter():
+    run = Run("counter", 1717, HR)
+    config = Config(line_width=16, frame_height=4, coef_a=350, coef_b=340, coef_c=334,
+                    highlight_knee=3584, highlight_enable=1)
+    run.program(config)
+    counts = []
+
+    def image(spots):
+        """Moderate picture with `spots` W sites at clip."""
+        raw = random_image(run.random, 16, 4)
+        raw = np.minimum(raw, 3000)
+        colours = model.colour_map(4, 16, 0, 0)
+        sites = np.flatnonzero(colours == model.WHITE)
+        chosen = run.random.choice(sites, size=spots, replace=False)
+        raw.flat[chosen] = 4095
+        return raw
+
+    def send(start, spots, counted=True):
+        picture = image(spots)
+        if counted:
+            counts.append(model.clipped_pixels(picture, config))
+        return run.send_frame(start, picture)
+
+    # Reads about the capture edge, one per frame, the read edge stepping
+    # from two before the model's last beat to nine after it. The capture
+    # edge itself still reads the old values.
+    start = 200
+    sweep = [(CLIP_COUNT, offset) for offset in range(-2, 10)] + [(FRAME_COUNT, 2), (FRAME_COUNT, 4)]
+    for address, offset in sweep:
+        line_first = start + 3 * (16 + HBLANK)
+        last = line_first + 4 * (16 + HBLANK) + 15 + DRAIN
+        start += (last + offset) % 2
+        sent = send(start, 3 + len(counts) * 5 % 29)
+        last = predicted_last_beat(sent, config)
+        taken = offset > model.CAPTURE_EDGES
+        if address == CLIP_COUNT:
+            value = counts[-1] if taken else ([0] + counts)[-2]
+        else:
+            value = len(counts) if taken else len(counts) - 1
+        run.read(address, at=last + offset, value=value, mask=0xFFFFFFFF)
+        start = sent.next_start
+    assert len(set(counts)) > 8
+    run.read(CLIP_COUNT, at=start, value=counts[-1], mask=0xFFFFFFFF)
+    run.read(FRAME_COUNT, value=len(counts), mask=0xFFFF)
+
+    # The count ignores ENABLE and m_axis_tready
+    run.write(HIGHLIGHT, highlight_word(3584, 0))
+    run.write(CTRL, 1)
+    sent = send(run.next_access + 8, 20)
+    run.tready_low(predicted_last_beat(sent, config) - 10, 24)
+    run.read(STATUS, at=sent.next_start, value=1 << DROP, mask=0x10F)
+    run.read(CLIP_COUNT, value=counts[-1], mask=0xFFFFFFFF)
+    run.write(STATUS, 1 << DROP)
+    run.write(HIGHLIGHT, highlight_word(3584, 1))
+    run.write(CTRL, 1)
+    sent = send(run.next_access + 8, 12)
+
+    # Core reset alone while the next frame's second output line leaves. A
+    # read of CLIP_COUNT in the first cycle after the reset still counts as
+    # in reset, and the register file is served as usual.
+    cut = send(sent.next_start, 9, counted=False)
+    reset = cut.line_first[-1] + 2 * (16 + HBLANK) + 20
+    reset += reset % 2
+    run.read(CLIP_COUNT, at=reset - 30, value=counts[-1], mask=0xFFFFFFFF)
+    run.core_reset(reset, 4)
+    run.read(CLIP_COUNT, at=reset + 4, response=SLVERR, value=0, mask=0xFFFFFFFF)
+    run.read(HIGHLIGHT, value=highlight_word(3584, 1), mask=0xFFFFFFFF)
+    run.read(CLIP_COUNT, value=0, mask=0xFFFFFFFF)
+    run.read(FRAME_COUNT, value=0, mask=0xFFFF)
+
+    # Frame after the reset, on the forced load
+    sent = send(run.next_access + 10, 25)
+    run.read(CLIP_COUNT, at=sent.next_start, value=counts[-1], mask=0xFFFFFFFF)
+    run.read(FRAME_COUNT, value=1, mask=0xFFFF)
+
+    # Core reset between frames from an odd cycle. The first axil_clk edge
+    # after it is the last one in reset for CLIP_COUNT, and HIGHLIGHT is
+    # served there.
+    reset = run.next_access + 11
+    run.core_reset(reset, 4)
+    run.read(HIGHLIGHT, at=reset + 5, value=highlight_word(3584, 1), mask=0xFFFFFFFF)
+    run.read(CLIP_COUNT, value=0, mask=0xFFFFFFFF)
+
+    # Writes to CLIP_COUNT and FRAME_COUNT during a core reset answer OKAY
+    # and change nothing, and reads answer SLVERR up to the second edge
+    # sampling rst_n high
+    reset = run.next_access + 8
+    run.core_reset(reset, 24)
+    run.write(CLIP_COUNT, 0x3FFFFF, at=reset + 2, response=OKAY)
+    run.write(FRAME_COUNT, 0xFFFF, response=OKAY)
+    run.read(CLIP_COUNT, response=SLVERR, value=0, mask=0xFFFFFFFF)
+    run.read(CLIP_COUNT, at=reset + 26, value=0, mask=0xFFFFFFFF)
+    run.read(FRAME_COUNT, value=0, mask=0xFFFFFFFF)
+
+    # Core reset from an even cycle: the edge after the last one in reset
+    # serves the cleared count
+    sent = send(run.next_access + 10, 14)
+    run.read(CLIP_COUNT, at=sent.next_start, value=counts[-1], mask=0xFFFFFFFF)
+    reset = run.next_access + 8
+    run.core_reset(reset, 4)
+    run.read(CLIP_COUNT, at=reset + 6, value=0, mask=0xFFFFFFFF)
+
+    # Register reset alone in the middle of a frame: the count is kept and
+    # served in the first axil_clk cycle after the release, and this frame
+    # and the next run on the shadow
+    sent = send(run.next_access + 10, 18)
+    run.read(CLIP_COUNT, at=sent.next_start, value=counts[-1], mask=0xFFFFFFFF)
+    previous = counts[-1]
+    sent = send(run.next_access + 10, 30)
+    middle = sent.line_first[2] + 4
+    middle += middle % 2
+    run.register_reset(middle, 8)
+    run.read(CLIP_COUNT, at=middle + 8, value=previous, mask=0xFFFFFFFF)
+    run.read(HIGHLIGHT, at=middle + 20, value=model.KNEE_RESET, mask=0xFFFFFFFF)
+    run.read(CLIP_COUNT, at=sent.next_start, value=counts[-1], mask=0xFFFFFFFF)
+    sent = send(run.next_access + 10, 6)
+    run.read(CLIP_COUNT, at=sent.next_start, value=counts[-1], mask=0xFFFFFFFF)
+    run.read(FRAME_COUNT, value=3, mask=0xFFFF)
+    run.finish(run.next_access + END_MARGIN)
+
+    frames = run.frames()
+    assert [frame.start for frame in frames if frame.cut is not None] == [cut.start]
+    assert [frame.config.highlight_enable for frame in frames] == [1] * 14 + [0] + [1] * 7
+    for frame in frames:
+        if frame.cut is None:
+            assert frame.last_beat == predicted_last_beat(Sent(frame.row_first, None), frame.config)
+    return run
+
+
+# ============================================================================
+# 18 hr_apply
+# ============================================================================
+
+def run_highlight_apply():
+    run = Run("apply", 1818, HR)
+    base = Config(line_width=32, frame_height=6, infill_threshold=40, coef_a=350, coef_b=340, coef_c=334,
+                  confidence_shift=6, confidence_base=1, highlight_knee=3584, highlight_enable=1)
+    expected = []
+
+    def image():
+        centre = (float(run.random.uniform(4, 28)), float(run.random.uniform(1, 5)))
+        return disc_image(32, 6, centre, 2.5, 3.0, tuple(run.random.uniform(0.7, 1.1, size=3)))
+
+    # APPLY inside a frame: that frame keeps the old set. A HIGHLIGHT write
+    # while APPLY is pending is refused and the pending value stays.
+    run.program(base)
+    sent = run.send_frame(200, image())
+    expected.append(base)
+    run.write(HIGHLIGHT, highlight_word(2047, 1), at=sent.line_first[3])
+    run.write(CTRL, 1)
+    run.read(CTRL, value=1, mask=0xFFFFFFFF)
+    run.write(HIGHLIGHT, highlight_word(1000, 1), response=SLVERR)
+    run.read(HIGHLIGHT, value=highlight_word(2047, 1), mask=0xFFFFFFFF)
+    assert run.next_access < sent.last
+    current = dataclasses.replace(base, highlight_knee=2047)
+    sent = run.send_frame(sent.next_start, image())
+    expected.append(current)
+
+    # Illegal knees and reserved bits, on the whole word and on merged bytes
+    run.next_access = max(run.next_access, settled(sent))
+    for data, strobe in ((0x00010FFF, 0b1111), (0x00000F00, 0b0010), (0x00001000, 0b0010),
+                         (0x00030000, 0b0100), (0x01000000, 0b1000)):
+        run.write(HIGHLIGHT, data, strobe, response=SLVERR)
+        run.read(HIGHLIGHT, value=highlight_word(2047, 1), mask=0xFFFFFFFF)
+    run.write(CTRL, 1)
+    sent = run.send_frame(sent.next_start, image())
+    expected.append(current)
+
+    # ENABLE off through its byte alone: the output is the base's
+    run.next_access = max(run.next_access, settled(sent))
+    run.write(HIGHLIGHT, 0, 0b0100)
+    run.read(HIGHLIGHT, value=highlight_word(2047, 0), mask=0xFFFFFFFF)
+    run.write(CTRL, 1)
+    current = dataclasses.replace(current, highlight_enable=0)
+    plain = image()
+    sent = run.send_frame(sent.next_start, plain)
+    expected.append(current)
+    on = dataclasses.replace(current, highlight_enable=1)
+    assert (model.demosaic_frame(plain, current, highlight=True) == model.demosaic_frame(plain, current)).all()
+    assert (model.demosaic_frame(plain, on, highlight=True) != model.demosaic_frame(plain, current)).any()
+
+    # APPLY at the start-of-frame edge: old set, then the new one
+    run.next_access = max(run.next_access, settled(sent))
+    run.write(HIGHLIGHT, highlight_word(4031, 1))
+    start = sent.next_start + 40
+    start += start % 2
+    run.write(CTRL, 1, at=start)
+    sent = run.send_frame(start, image())
+    expected.append(current)
+    current = dataclasses.replace(current, highlight_knee=4031, highlight_enable=1)
+    sent = run.send_frame(sent.next_start, image())
+    expected.append(current)
+
+    # HIGHLIGHT written at the last edge at which APPLY reads 1 (refused),
+    # and at the first at which it reads 0 (taken)
+    for after, knee, response in ((0, 100, SLVERR), (2, 100, OKAY)):
+        run.next_access = max(run.next_access, settled(sent))
+        run.write(COEF_A, 360 + after)
+        run.write(CTRL, 1)
+        start = sent.next_start + 40
+        start += start % 2
+        current = dataclasses.replace(current, coef_a=360 + after)
+        sent = run.send_frame(start, image())
+        expected.append(current)
+        run.write(HIGHLIGHT, highlight_word(knee, 1), at=model.apply_last_one(start) + after, response=response)
+    run.write(CTRL, 1)
+    current = dataclasses.replace(current, highlight_knee=100)
+    sent = run.send_frame(sent.next_start, image())
+    expected.append(current)
+    run.read(FRAME_COUNT, at=sent.next_start, value=len(expected), mask=0xFFFF)
+    run.finish(run.next_access + END_MARGIN)
+
+    assert [frame.config for frame in run.frames()] == expected
+    return run
+
+
 RUNS = {
     "workload":    run_workload,
     "borders":     run_borders,
@@ -1045,6 +1624,20 @@ RUNS = {
     "tlast":       run_tlast,
     "idle":        run_idle,
     "random":      run_random,
+
+    # Highlight-recovery revision
+    "hr_workload":    functools.partial(run_workload, HR),
+    "hr_sweep":       run_knee_sweep,
+    "hr_headlight":   run_headlight,
+    "hr_led":         run_led,
+    "hr_corners":     run_corners,
+    "hr_counter":     run_counter,
+    "hr_apply":       run_highlight_apply,
+    "hr_core_reset":  functools.partial(run_core_reset, HR),
+    "hr_axil_reset":  functools.partial(run_axil_reset, HR),
+    "hr_both_resets": functools.partial(run_both_resets, HR),
+    "hr_ranges":      functools.partial(run_ranges, HR),
+    "hr_random":      functools.partial(run_random, HR),
 }
 
 
@@ -1080,11 +1673,11 @@ def op_word(op):
             | upper << 32 | lower)
 
 
-def expect_words(frames):
+def expect_words(run):
     words = []
-    for frame in frames:
+    for frame in run.frames():
         group = [frame] + frame.alternatives
-        blocks = [(member, model.frame_beats(member)) for member in group]
+        blocks = [(member, run.beats_of(member)) for member in group]
         if len(group) == 1 and frame.cut is not None and not blocks[0][1]:
             continue
         for index, (member, beats) in enumerate(blocks):
@@ -1108,7 +1701,7 @@ def write_case(run, folder):
     folder.mkdir(parents=True, exist_ok=True)
     write_words(folder / "stim.mem", stim_words(run.beats), 8)
     write_words(folder / "ops.mem", [op_word(op) for op in sorted(run.ops, key=lambda op: op.cycle)], 32)
-    write_words(folder / "expect.mem", expect_words(run.frames()), 16)
+    write_words(folder / "expect.mem", expect_words(run), 16)
 
 
 def main():
@@ -1123,10 +1716,10 @@ def main():
         run = RUNS[name]()
         write_case(run, arguments.out / name)
         frames = run.frames()
-        beats = sum(len(model.frame_beats(frame)) for frame in frames)
-        print(f"{name:12s} {run.end:8d} cycles {len(frames):3d} frames {beats:7d} output beats {len(run.ops):4d} ops")
+        beats = sum(len(run.beats_of(frame)) for frame in frames)
+        print(f"{name:15s} {run.end:8d} cycles {len(frames):3d} frames {beats:7d} output beats {len(run.ops):4d} ops")
         total += run.end
-    print(f"{'total':12s} {total:8d} cycles")
+    print(f"{'total':15s} {total:8d} cycles")
 
 
 if __name__ == "__main__":

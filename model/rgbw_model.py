@@ -37,6 +37,8 @@ class Config:
     coef_c:           int = 1024
     confidence_shift: int = 8
     confidence_base:  int = 1
+    highlight_knee:   int = 3584
+    highlight_enable: int = 0
 
 
 def window_reach(window_cols):
@@ -195,6 +197,93 @@ def solver(est, u, Wc, coefs):
 
 
 # ============================================================================
+# 8 Highlight recovery
+# ============================================================================
+
+CLIP_LEVEL  = 4095
+WEIGHT_ONE  = 256
+SLOPE_TOP   = 1 << 20
+BLEND_SHIFT = 8
+
+
+def blend_slope(knee):
+    """(e, slope) of a knee, derived once per frame."""
+    delta = CLIP_LEVEL - int(knee)
+    if not 1 <= delta <= CLIP_LEVEL:
+        raise ValueError(f"knee {knee} is outside 0 to 4094")
+    e = int(lead(delta))
+    mant = delta << (11 - e)
+    return e, (SLOPE_TOP + mant - 1) // mant
+
+
+def blend_weight(Wc, knee):
+    """Q0.8 weight, 0 at the knee and below, 256 at clip."""
+    e, slope = blend_slope(knee)
+    Wc = np.asarray(Wc, dtype=np.int64)
+    d = np.where(Wc > knee, Wc - knee, 0)
+    return np.minimum(WEIGHT_ONE, ((d << (11 - e)) * slope + 4095) >> 12)
+
+
+def average_entry(n):
+    """(F[n], M[n]) of the reciprocal table."""
+    shift = 12 + (int(n) - 1).bit_length()
+    return shift, ((1 << shift) + int(n) // 2) // int(n)
+
+
+AVERAGE_TABLE = {n: average_entry(n) for n in range(1, 12)}
+
+
+def channel_average(S, n):
+    S = np.asarray(S, dtype=np.int64)
+    n = np.asarray(n, dtype=np.int64)
+    if (n < 1).any() or (n > max(AVERAGE_TABLE)).any():
+        raise ModelError("same-colour average of a window with no site of the colour")
+    shift = np.vectorize(lambda count: AVERAGE_TABLE[count][0])(n)
+    multiplier = np.vectorize(lambda count: AVERAGE_TABLE[count][1])(n)
+    return (S * multiplier + (np.int64(1) << (shift - 1))) >> shift
+
+
+def border_columns(plane):
+    """Columns 0 and W - 1 take the values of columns 1 and W - 2."""
+    plane = np.array(plane, dtype=np.int64)
+    plane[:, 0] = plane[:, 1]
+    plane[:, -1] = plane[:, -2]
+    return plane
+
+
+def blend(est, avg, weight):
+    est = np.asarray(est, dtype=np.int64)
+    return est + (((np.asarray(avg) - est) * weight + (1 << (BLEND_SHIFT - 1))) >> BLEND_SHIFT)
+
+
+def channel_averages(x, Wf, colours, window_cols):
+    """avg_K of every channel after the border rule, and n of each pixel's
+    own window before it."""
+    averages = []
+    counts = []
+    for colour in (RED, GREEN, BLUE):
+        S, _, n = channel_sums(x, Wf, colours, colour, window_cols)
+        averages.append(channel_average(border_columns(S), border_columns(n)))
+        counts.append(n)
+    return averages, counts
+
+
+def highlight_recovery(x, Wf, colours, est, solved, knee, window_cols):
+    """Blends the highlight pixels toward the averages and keeps the solver
+    output everywhere else."""
+    weight = blend_weight(Wf, knee)
+    bright = weight > 0
+    averages, counts = channel_averages(x, Wf, colours, window_cols)
+    channels = []
+    for colour, est_K, avg_K, n, solved_K in zip((RED, GREEN, BLUE), est, averages, counts, solved):
+        # A fixed-ratio estimate carries no colour, so the average replaces it
+        weight_K = np.where(n == 0, WEIGHT_ONE, weight)
+        blended = np.where(colours == colour, x, blend(est_K, avg_K, weight_K))
+        channels.append(np.where(bright, blended, solved_K))
+    return channels
+
+
+# ============================================================================
 # 3.4 Output word
 # ============================================================================
 
@@ -209,8 +298,9 @@ def split_word(word):
     return tuple((int(word) >> (12 * k)) & PIXEL_MAX for k in range(4))
 
 
-def demosaic_frame(frame, config, window_cols=5):
-    """Output words (H x W) of one frame of raw samples (H x W)."""
+def demosaic_frame(frame, config, window_cols=5, highlight=False):
+    """Output words (H x W) of one frame of raw samples (H x W). With
+    `highlight` the frame runs on the highlight-recovery revision."""
     x = np.asarray(frame, dtype=np.int64) & PIXEL_MAX
     height, width = x.shape
     assert (height, width) == (config.frame_height, config.line_width)
@@ -229,7 +319,17 @@ def demosaic_frame(frame, config, window_cols=5):
 
     coefs = (config.coef_a, config.coef_b, config.coef_c)
     R, G, B = solver(est, u, Wf, coefs)
+    if highlight and config.highlight_enable:
+        R, G, B = highlight_recovery(x, Wf, colours, est, (R, G, B), config.highlight_knee, window_cols)
     return output_word(R, G, B, Wf)
+
+
+def clipped_pixels(frame, config):
+    """Output pixels of a frame whose W_out is at clip."""
+    x = np.asarray(frame, dtype=np.int64) & PIXEL_MAX
+    height, width = x.shape
+    colours = colour_map(height, width, config.phase_row, config.phase_col)
+    return int((white_infill(x, colours, config.infill_threshold) == CLIP_LEVEL).sum())
 
 
 # ============================================================================
@@ -248,8 +348,11 @@ COEF_A           = 0x20
 COEF_B           = 0x24
 COEF_C           = 0x28
 CONFIDENCE       = 0x2C
+HIGHLIGHT        = 0x30
+CLIP_COUNT       = 0x34
 
-ID_VALUE = 0x444D5301
+ID_VALUE    = 0x444D5301
+ID_VALUE_HR = 0x444D5302
 
 # Reset value and writable bits of the shadowed set
 SHADOWED = {
@@ -263,6 +366,13 @@ SHADOWED = {
     CONFIDENCE:       (0x108, 0xF0F),
 }
 SHADOWED_RESET = {address: value for address, (value, _) in SHADOWED.items()}
+
+# HIGHLIGHT joins the shadowed set in the revision
+KNEE_RESET     = 3584
+ENABLE_BIT     = 16
+SHADOWED_HR    = dict(SHADOWED)
+SHADOWED_HR[HIGHLIGHT] = (KNEE_RESET, 1 << ENABLE_BIT | 0xFFF)
+SHADOWED_HR_RESET = {address: value for address, (value, _) in SHADOWED_HR.items()}
 
 LEGAL_RANGE = {
     LINE_WIDTH:   (4, 1920),
@@ -294,7 +404,20 @@ def config_from_registers(values):
         coef_c=values[COEF_C],
         confidence_shift=values[CONFIDENCE] & 0xF,
         confidence_base=(values[CONFIDENCE] >> 8) & 0xF,
+        highlight_knee=values.get(HIGHLIGHT, KNEE_RESET) & 0xFFF,
+        highlight_enable=(values.get(HIGHLIGHT, 0) >> ENABLE_BIT) & 1,
     )
+
+
+def legal_value(address, merged, highlight=False):
+    """Range check of a merged 32-bit word of the shadowed set."""
+    if address in LEGAL_RANGE:
+        low, high = LEGAL_RANGE[address]
+        return low <= merged <= high
+    if highlight and address == HIGHLIGHT:
+        _, writable = SHADOWED_HR[HIGHLIGHT]
+        return merged & ~writable == 0 and merged & 0xFFF != CLIP_LEVEL
+    return True
 
 
 def merge_bytes(current, data, strobe):
@@ -331,6 +454,12 @@ BUSY_SETTLE   = 4
 # and 0 from the third (interface, 3.3). The load is at the first clk edge
 # after the start of frame.
 APPLY_ONE_EDGES = 2
+
+# The consumer samples a beat two edges after the model's beat edge. In the
+# highlight-recovery revision FRAME_COUNT and CLIP_COUNT take the last beat of
+# a frame at that edge, and a read at a later edge sees the new values
+# (interface, 3.4).
+CAPTURE_EDGES = 2
 
 # A register reset whose first low edge is r returns the register file and the
 # pending apply to reset at some edge from r to r + REGISTER_RESET_SLACK (r + 4
@@ -622,10 +751,14 @@ class ModelError(Exception):
 
 
 class RegisterSide:
-    """Register file, apply request and core shadow."""
+    """Register file, apply request and core shadow. With `highlight` the
+    file is the highlight-recovery revision's."""
 
-    def __init__(self):
-        self.values = dict(SHADOWED_RESET)
+    def __init__(self, highlight=False):
+        self.highlight = highlight
+        self.shadowed = SHADOWED_HR if highlight else SHADOWED
+        self.reset_values = SHADOWED_HR_RESET if highlight else SHADOWED_RESET
+        self.values = dict(self.reset_values)
         self.apply_request = None
         self.apply_load = None
         self.apply_unsure = False
@@ -647,7 +780,7 @@ class RegisterSide:
     def register_reset(self, edge):
         self.before_reset = (dict(self.values), self.apply_request)
         self.reset_edge = edge
-        self.values = dict(SHADOWED_RESET)
+        self.values = dict(self.reset_values)
         self.apply_request = None
         self.apply_load = None
 
@@ -668,10 +801,14 @@ class RegisterSide:
             return OKAY
 
         # The interface gives no response for a write to a read-only register
-        if address in (FRAME_COUNT, ID):
+        if address in (FRAME_COUNT, ID) and not self.highlight:
             return EITHER
 
-        if address not in SHADOWED:
+        # The revision answers OKAY there, as interface 3.1 and 3.4 read
+        if self.highlight and address in (FRAME_COUNT, ID, CLIP_COUNT):
+            return OKAY
+
+        if address not in self.shadowed:
             return SLVERR
 
         apply = self.apply_reads(edge)
@@ -681,21 +818,20 @@ class RegisterSide:
         if apply == 1:
             return SLVERR
 
-        _, writable = SHADOWED[address]
+        _, writable = self.shadowed[address]
         merged = merge_bytes(self.values[address], data, strobe)
-        if address in LEGAL_RANGE:
-            # The check covers the whole merged word, reserved bits included
-            low, high = LEGAL_RANGE[address]
-            if not low <= merged <= high:
-                return SLVERR
+
+        # The check covers the whole merged word, reserved bits included
+        if not legal_value(address, merged, self.highlight):
+            return SLVERR
         self.values[address] = merged & writable
         return OKAY
 
     def read(self, edge, address):
         """Read of a register-file word: (response, data, mask)."""
         if address == ID:
-            return OKAY, ID_VALUE, 0xFFFFFFFF
-        if address in SHADOWED:
+            return OKAY, ID_VALUE_HR if self.highlight else ID_VALUE, 0xFFFFFFFF
+        if address in self.shadowed:
             return OKAY, self.values[address], 0xFFFFFFFF
         return SLVERR, 0, 0xFFFFFFFF
 
@@ -707,8 +843,8 @@ class RegisterSide:
         if unsure:
             old_values, old_request = self.before_reset
             views = [(old_values, old_request),
-                     (dict(SHADOWED_RESET), None),
-                     (dict(SHADOWED_RESET), old_request)]
+                     (dict(self.reset_values), None),
+                     (dict(self.reset_values), old_request)]
 
         candidates = []
         requested = []
@@ -760,7 +896,8 @@ def sticky_bit(events, zero_edge, read_edge):
 class StatusSide:
     """STATUS and FRAME_COUNT as a read sees them, from the event history."""
 
-    def __init__(self, machine, ops, core_resets, clears, diverged):
+    def __init__(self, machine, ops, core_resets, clears, diverged, exact_capture=False):
+        self.exact_capture = exact_capture
         self.frames = machine.frames
         self.core_resets = core_resets
         self.clears = clears
@@ -798,6 +935,8 @@ class StatusSide:
         core_zero = start + length + 1
         if op.address == STATUS:
             op.read_data, op.read_mask = self.status(edge, start, core_zero)
+        elif op.address == CLIP_COUNT:
+            op.read_data, op.read_mask = self.clip_count(edge, core_zero)
         else:
             op.read_data, op.read_mask = self.frame_count(edge, core_zero)
 
@@ -825,7 +964,22 @@ class StatusSide:
         data |= busy << BUSY
         return data & mask, mask
 
+    def captured(self, frame, edge):
+        """True when a read at `edge` sees the frame counted, None when it
+        may or may not."""
+        if self.exact_capture:
+            return frame.last_beat + CAPTURE_EDGES < edge
+        if frame.last_beat + STATUS_SETTLE < edge:
+            return True
+        if frame.last_beat <= edge + 2:
+            return None
+        return False
+
     def frame_count(self, edge, core_zero):
+        if self.exact_capture:
+            count = sum(1 for frame in self.frames if frame.done is not None and frame.last_beat > core_zero
+                        and self.captured(frame, edge))
+            return count & 0xFFFF, 0xFFFFFFFF
         count = 0
         unsure = False
         for frame in self.frames:
@@ -838,6 +992,37 @@ class StatusSide:
         if unsure:
             return 0, 0xFFFF0000
         return count & 0xFFFF, 0xFFFFFFFF
+
+    def clip_count(self, edge, core_zero):
+        """CLIP_COUNT, captured with FRAME_COUNT. A read near the capture may
+        see the old or the new count, so only the bits that agree are
+        checked."""
+        value = 0
+        for frame in self.frames:
+            if frame.done is None or frame.last_beat <= core_zero:
+                continue
+            captured = self.captured(frame, edge)
+            if captured is False:
+                break
+            count = frame_clips(frame)
+            if captured:
+                value = count
+                continue
+            if value is None or count is None:
+                return 0, 0
+            mask = ~(value ^ count) & 0xFFFFFFFF
+            return value & mask, mask
+        if value is None:
+            return 0, 0
+        return value, 0xFFFFFFFF
+
+
+def frame_clips(frame):
+    """Clipped pixels of a finished frame, or None when its alternatives
+    disagree."""
+    counts = {clipped_pixels(member.pixels, member.config)
+              for member in [frame] + frame.alternatives if member.done is not None}
+    return counts.pop() if len(counts) == 1 else None
 
 
 # ============================================================================
@@ -859,12 +1044,13 @@ def low_edges(ops, kind):
     return low
 
 
-def simulate(beats, ops, end, window_cols=5):
+def simulate(beats, ops, end, window_cols=5, highlight=False):
     """Input side, register side and shadow over one run.
 
     beats maps a clk edge to a Beat, and ops holds the Op records of the run,
     whose expected responses and read data are filled in. Returns the frames
-    that the block accepts, each with the input as the block took it.
+    that the block accepts, each with the input as the block took it. With
+    `highlight` the registers are those of the highlight-recovery revision.
     """
     ops = sorted(ops, key=lambda op: op.cycle)
     core_low = low_edges(ops, CORE_RESET)
@@ -919,7 +1105,8 @@ def simulate(beats, ops, end, window_cols=5):
         previous = op
     by_handshake = {op.handshake: op for op in axi_ops if op.handshake >= 0}
 
-    registers = RegisterSide()
+    registers = RegisterSide(highlight)
+    core_side = (STATUS, FRAME_COUNT, CLIP_COUNT) if highlight else (STATUS, FRAME_COUNT)
     machine = InputSide(window_cols)
     forks = []
     diverged = []
@@ -981,14 +1168,14 @@ def simulate(beats, ops, end, window_cols=5):
                 for bit in STICKY_BITS:
                     if op.data >> bit & 1:
                         clears[bit].append(edge + 1)
-        elif op.address in (CTRL, STATUS, FRAME_COUNT) and in_reset:
+        elif op.address in (CTRL,) + core_side and in_reset:
             op.response, op.read_data, op.read_mask = SLVERR, 0, 0xFFFFFFFF
         elif op.address == CTRL:
             apply = registers.apply_reads(edge)
             op.response = OKAY
             op.read_data = apply or 0
             op.read_mask = 0xFFFFFFFE if apply is None else 0xFFFFFFFF
-        elif op.address in (STATUS, FRAME_COUNT):
+        elif op.address in core_side:
             deferred.append(op)
         else:
             op.response, op.read_data, op.read_mask = registers.read(edge, op.address)
@@ -996,7 +1183,7 @@ def simulate(beats, ops, end, window_cols=5):
     if forks:
         close_forks(end)
 
-    status = StatusSide(machine, ops, core_resets, clears, diverged)
+    status = StatusSide(machine, ops, core_resets, clears, diverged, exact_capture=highlight)
     for op in deferred:
         status.read(op)
 
@@ -1034,14 +1221,14 @@ def determined_prefix(frame, window_cols=5):
     return count
 
 
-def frame_beats(frame, window_cols=5):
+def frame_beats(frame, window_cols=5, highlight=False):
     """Expected output beats of a frame: a list of (word, tuser, tlast)."""
     height = frame.config.frame_height
     width = frame.config.line_width
     count = height * width if frame.cut is None else determined_prefix(frame, window_cols)
     if count == 0:
         return []
-    words = demosaic_frame(frame.pixels, frame.config, window_cols)
+    words = demosaic_frame(frame.pixels, frame.config, window_cols, highlight)
     beats = []
     for index in range(count):
         r, c = divmod(index, width)

@@ -193,3 +193,233 @@ def test_core_reset_of_a_write_follows_its_address():
     model.simulate({}, ops, 120)
     assert (ops[1].address_edge, ops[1].handshake, ops[1].response) == (64, 70, model.SLVERR)
     assert ops[2].address_edge == 88 and ops[2].response == model.OKAY
+
+
+# ============================================================================
+# Highlight recovery
+# ============================================================================
+
+def test_weight_table():
+    # KNEE, e, slope, w(KNEE + 1), (midpoint, w there), w(4094), w(4095)
+    table = ((0,    11, 257, 1,   (2047, 129), 256, 256),
+             (2047, 11, 512, 1,   (3071, 128), 256, 256),
+             (3584, 8,  257, 1,   (3839, 128), 256, 256),
+             (4031, 6,  512, 4,   (4063, 128), 252, 256),
+             (4094, 0,  512, 256, None,        0,   256))
+    for knee, e, slope, above, middle, near, top in table:
+        assert model.blend_slope(knee) == (e, slope)
+        assert model.blend_weight(knee + 1, knee) == above
+        if middle is not None:
+            assert model.blend_weight(middle[0], knee) == middle[1]
+        assert model.blend_weight(4094, knee) == near
+        assert model.blend_weight(4095, knee) == top
+
+
+def test_weight_follows_the_exact_ramp():
+    codes = np.arange(4096)
+    for knee in range(4095):
+        e, slope = model.blend_slope(knee)
+        delta = 4095 - knee
+        assert 2048 <= delta << (11 - e) <= 4095 and 257 <= slope <= 512
+        weight = model.blend_weight(codes, knee)
+        exact = np.minimum(256, 256 * np.maximum(codes - knee, 0) / delta)
+        assert (weight >= exact).all() and (weight < exact + 2).all()
+        assert (weight[:knee + 1] == 0).all() and (weight[knee + 1:] >= 1).all()
+        assert weight[4095] == 256
+        if delta > 256:
+            assert weight[4094] == 256
+
+
+def test_average_table_and_rounding():
+    table = {1: (12, 4096), 2: (13, 4096), 3: (14, 5461), 4: (14, 4096), 5: (15, 6554), 6: (15, 5461),
+             7: (15, 4681), 8: (15, 4096), 9: (16, 7282), 10: (16, 6554), 11: (16, 5958)}
+    assert model.AVERAGE_TABLE == table
+    assert model.channel_average(3, 6) == 0
+    assert model.channel_average(8192, 5) == 1639
+
+    for n in range(1, 12):
+        sums = np.arange(n * 4095 + 1)
+        average = model.channel_average(sums, np.full_like(sums, n))
+        rounded = (2 * sums + n) // (2 * n)
+        offset = average - rounded
+        assert average.max() <= 4095
+        assert (average[::n] == np.arange(4096)).all()
+        if n in (1, 2, 4, 8):
+            assert not offset.any()
+        else:
+            assert set(offset.tolist()) <= ({-1, 0} if n in (3, 6, 7) else {0, 1})
+            assert not offset[sums % n == 0].any()
+
+
+def test_average_of_no_site_is_an_error():
+    try:
+        model.channel_average(np.array([100, 0]), np.array([1, 0]))
+    except model.ModelError:
+        return
+    raise AssertionError("a count of zero was accepted")
+
+
+def test_blend_ends_and_rounding():
+    assert model.blend(1000, 2000, 0) == 1000
+    assert model.blend(1000, 2000, 256) == 2000
+    assert model.blend(1000, 2000, 128) == 1500
+    assert model.blend(2000, 1000, 1) == 1996
+    assert model.blend(0, 4095, 256) == 4095 and model.blend(4095, 0, 256) == 0
+
+    est, avg = np.meshgrid(np.arange(0, 4096, 45), np.arange(0, 4096, 39))
+    for weight in (0, 1, 77, 128, 255, 256):
+        value = model.blend(est, avg, weight)
+        assert (value >= np.minimum(est, avg)).all() and (value <= np.maximum(est, avg)).all()
+
+
+def test_first_and_last_columns_take_the_inner_windows():
+    # 18 x 8 with PR = 1: the bottom right window holds no R site, and column
+    # 17 takes the average of the window at column 16.
+    config = Config(line_width=18, frame_height=8, phase_row=1, phase_col=0,
+                    highlight_knee=3000, highlight_enable=1)
+    generator = np.random.default_rng(5)
+    x = generator.integers(500, 3000, size=(8, 18)).astype(np.int64)
+    colours = model.colour_map(8, 18, 1, 0)
+    x[5:, 15:] = np.where(colours[5:, 15:] == model.WHITE, 4095, x[5:, 15:])
+    Wf = model.white_infill(x, colours, config.infill_threshold)
+    r, c = 7, 17
+    assert Wf[r, c] == 4095 and colours[r, c] != model.RED
+
+    S, _, n = model.channel_sums(x, Wf, colours, model.RED, 5)
+    assert n[r, c] == 0 and n[r, c - 1] > 0
+    averages, counts = model.channel_averages(x, Wf, colours, 5)
+    assert counts[0][r, c] == 0
+    assert averages[0][r, c] == model.channel_average(S[r, c - 1], n[r, c - 1])
+    assert (averages[0][:, 0] == averages[0][:, 1]).all()
+
+    # At clip the weight is 256 and every non-native channel is its average
+    word = int(model.demosaic_frame(x, config, highlight=True)[r, c])
+    R, G, B, W = model.split_word(word)
+    assert W == 4095
+    for colour, value in zip((model.RED, model.GREEN, model.BLUE), (R, G, B)):
+        expected = x[r, c] if colours[r, c] == colour else averages[colour][r, c]
+        assert value == expected
+
+
+def test_highlight_pixels_skip_the_solver():
+    config = Config(line_width=20, frame_height=10, phase_row=2, phase_col=3,
+                    coef_a=400, coef_b=300, coef_c=324, highlight_knee=2047, highlight_enable=1)
+    generator = np.random.default_rng(9)
+    x = generator.integers(0, 4096, size=(10, 20)).astype(np.int64)
+    colours = model.colour_map(10, 20, 2, 3)
+    Wf = model.white_infill(x, colours, config.infill_threshold)
+    est = [model.ratio_unit(x, Wf, colours, colour, 5, config.confidence_shift, config.confidence_base)[0]
+           for colour in (model.RED, model.GREEN, model.BLUE)]
+    averages, counts = model.channel_averages(x, Wf, colours, 5)
+    weight = model.blend_weight(Wf, 2047)
+    base = model.demosaic_frame(x, config)
+    words = model.demosaic_frame(x, config, highlight=True)
+
+    assert (weight > 0).any() and (weight == 0).any()
+    assert (words[weight == 0] == base[weight == 0]).all()
+    for r, c in zip(*np.nonzero(weight)):
+        channels = model.split_word(int(words[r, c]))
+        assert channels[3] == Wf[r, c]
+        for colour in (model.RED, model.GREEN, model.BLUE):
+            if colours[r, c] == colour:
+                assert channels[colour] == x[r, c]
+            else:
+                weight_K = 256 if counts[colour][r, c] == 0 else weight[r, c]
+                assert channels[colour] == model.blend(est[colour][r, c], averages[colour][r, c], weight_K)
+
+
+def test_channel_without_own_site_takes_the_average_outright():
+    # Flat field at 5 x 5, PR = 0, PC = 1: the own window of the W site (0, 0)
+    # holds no B site. At Wc = KNEE the pixel is the base's. One code above,
+    # B is the average (3585) instead of the fixed-ratio estimate moved by
+    # w = 1 (1205).
+    config = Config(line_width=5, frame_height=5, phase_row=0, phase_col=1, coef_a=341, coef_b=342, coef_c=341,
+                    highlight_knee=3584, highlight_enable=1)
+    colours = model.colour_map(5, 5, 0, 1)
+    assert model.BLUE not in {int(model.window_site(colours, dr, dc)[0, 0])
+                              for dr in range(-2, 3) for dc in range(-2, 3)}
+    for level in (3584, 3585):
+        field = np.full((5, 5), level)
+        words = model.demosaic_frame(field, config, highlight=True)
+        R, G, B, W = model.split_word(int(words[0, 0]))
+        assert W == level
+        if level == 3584:
+            assert words[0, 0] == model.demosaic_frame(field, config)[0, 0]
+        else:
+            assert B == 3585 and 3580 <= R <= 3585 and 3580 <= G <= 3585
+    fixed = min(4095, (3585 * 683 + 1024) >> 11)
+    assert model.blend(fixed, 3585, 1) == 1205
+
+
+def test_enable_off_gives_the_base_output():
+    generator = np.random.default_rng(3)
+    x = generator.integers(0, 4096, size=(9, 14)).astype(np.int64)
+    for knee in (0, 3584, 4094):
+        config = Config(line_width=14, frame_height=9, phase_col=1, highlight_knee=knee)
+        assert (model.demosaic_frame(x, config, highlight=True) == model.demosaic_frame(x, config)).all()
+
+
+def test_highlight_register_checks_the_merged_word():
+    registers = model.RegisterSide(highlight=True)
+    assert registers.read(0, model.HIGHLIGHT) == (model.OKAY, 3584, 0xFFFFFFFF)
+    assert registers.read(0, model.ID)[1] == model.ID_VALUE_HR
+    for data, strobe, response, after in ((4094, 0xF, model.OKAY, 4094),
+                                          (4095, 0xF, model.SLVERR, 4094),
+                                          (0x10000, 0x4, model.OKAY, 0x10FFE),
+                                          (0xFF, 0x1, model.SLVERR, 0x10FFE),
+                                          (0x1000, 0x2, model.SLVERR, 0x10FFE),
+                                          (0x20000, 0x4, model.SLVERR, 0x10FFE),
+                                          (0x123, 0x3, model.OKAY, 0x10123)):
+        assert registers.write(0, model.HIGHLIGHT, data, strobe, False) == response
+        assert registers.values[model.HIGHLIGHT] == after
+    assert model.config_from_registers(registers.values).highlight_knee == 0x123
+    assert model.config_from_registers(registers.values).highlight_enable == 1
+    assert registers.write(0, model.CLIP_COUNT, 5, 0xF, False) == model.OKAY
+
+    # Neither offset is mapped in the base
+    base = model.RegisterSide()
+    assert base.write(0, model.HIGHLIGHT, 0x123, 0xF, False) == model.SLVERR
+    assert base.read(0, model.HIGHLIGHT)[0] == model.SLVERR
+    assert base.read(0, model.CLIP_COUNT)[0] == model.SLVERR
+
+
+def test_clip_counter_over_frames_and_a_core_reset():
+    # Two 4 x 4 frames 400 cycles apart, lines every 36 cycles. The first has
+    # every sample at clip (16). The second has one W site at clip, and the
+    # infill of (0, 0) takes it from both mirrored row neighbours (2). The
+    # last beats leave at 384 and 784.
+    beats = {}
+    frames = (np.full((4, 4), 4095), np.full((4, 4), 1000))
+    frames[1][0, 1] = 4095
+    for index, image in enumerate(frames):
+        for row in range(4):
+            for col in range(4):
+                edge = 100 + 400 * index + 36 * row + col
+                beats[edge] = Beat(int(image[row, col]), int(row == 0 and col == 0), int(col == 3))
+    config = Config(line_width=4, frame_height=4, highlight_enable=1)
+    assert model.clipped_pixels(frames[0], config) == 16
+    assert model.clipped_pixels(frames[1], config) == 2
+
+    # The consumer samples the last beats at 386 and 786, where the counts
+    # are captured: a read there sees the old values, a later one the new.
+    ops = [model.Op(cycle=20, kind=model.AXI_WRITE, address=model.LINE_WIDTH, data=4),
+           model.Op(cycle=28, kind=model.AXI_WRITE, address=model.FRAME_HEIGHT, data=4),
+           model.Op(cycle=36, kind=model.AXI_WRITE, address=model.HIGHLIGHT, data=0x10E00),
+           model.Op(cycle=386, kind=model.AXI_READ, address=model.CLIP_COUNT),
+           model.Op(cycle=450, kind=model.AXI_READ, address=model.CLIP_COUNT),
+           model.Op(cycle=786, kind=model.AXI_READ, address=model.FRAME_COUNT),
+           model.Op(cycle=792, kind=model.AXI_READ, address=model.CLIP_COUNT),
+           model.Op(cycle=900, kind=model.CORE_RESET, length=4),
+           model.Op(cycle=904, kind=model.AXI_READ, address=model.CLIP_COUNT),
+           model.Op(cycle=910, kind=model.AXI_WRITE, address=model.CLIP_COUNT, data=7),
+           model.Op(cycle=920, kind=model.AXI_READ, address=model.CLIP_COUNT)]
+    result = model.simulate(beats, ops, 1000, highlight=True)
+    assert [frame.last_beat for frame in result.frames] == [384, 784]
+    replies = [(op.response, op.read_data) for op in ops[3:] if op.kind != model.CORE_RESET]
+    assert replies == [(model.OKAY, 0), (model.OKAY, 16), (model.OKAY, 1), (model.OKAY, 2),
+                       (model.SLVERR, 0), (model.OKAY, 0), (model.OKAY, 0)]
+
+    # The base answers SLVERR at CLIP_COUNT
+    ops = [model.Op(cycle=20, kind=model.AXI_READ, address=model.CLIP_COUNT)]
+    model.simulate({}, ops, 100)
+    assert ops[0].response == model.SLVERR
