@@ -166,9 +166,12 @@ set ::clock_pad_cells {
 }
 set ::clock_pad_count 0
 
+# The padding goes at the pin itself. An SRAM's origin lies up to 784 um
+# from its clock pin, and padding placed there drove that wire from a delay
+# cell, which put the SRAMs 0.3 ns late instead of early (run R13).
 proc pad_input {pin amount {tolerance 0.0}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   set added 0.0
   foreach {master delay} $::clock_pad_cells {
@@ -268,6 +271,15 @@ proc mean_arrival {pin} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
+proc pad_delay {cell} {
+  set in  [mean_arrival [get_pins -of_objects $cell -filter "direction == input"]]
+  set out [mean_arrival [get_pins -of_objects $cell -filter "direction == output"]]
+  if {$in eq "" || $out eq ""} {
+    return ""
+  }
+  return [expr {$out - $in}]
+}
+
 proc trim_pass {branches arrivals target window} {
   set spans   [branch_spans $branches $arrivals]
   set names   {}
@@ -277,21 +289,31 @@ proc trim_pass {branches arrivals target window} {
     set pending [lrange $pending 1 end]
     if {![dict exists $spans $name]} continue
     lassign [dict get $spans $name] earliest latest
-    if {$latest <= $target} continue
-    set input  [dict get $branches $name input]
-    set excess [expr {$latest - $target}]
-    set room   [expr {$earliest - ($target - $window)}]
-    set taken  0.0
-    if {$input ne "" && $room > 0} {
-      foreach cell [pad_chain $input] {
-        set in  [mean_arrival [get_pins -of_objects $cell -filter "direction == input"]]
-        set out [mean_arrival [get_pins -of_objects $cell -filter "direction == output"]]
-        if {$in eq "" || $out eq ""} break
-        set delay [expr {$out - $in}]
-        if {$taken + $delay > $room} break
+
+    # SRAM pins with their own padding
+    foreach pin [dict get $branches $name sinks] {
+      if {[sink_advance $pin] == 0.0} continue
+      set excess [expr {[dict get $arrivals $pin] - ($target - $window / 2 - [sink_advance $pin])}]
+      set taken  0.0
+      foreach cell [pad_chain $pin] {
+        set delay [pad_delay $cell]
+        if {$delay eq "" || $taken + $delay > $excess + $::env(DMS_BALANCE_TOLERANCE)} break
         lappend names [get_full_name $cell]
         set taken [expr {$taken + $delay}]
-        if {$taken >= $excess} break
+      }
+    }
+
+    # Padding above the driver of a late branch
+    set taken 0.0
+    set input [dict get $branches $name input]
+    set room  [expr {$earliest - ($target - $window)}]
+    if {$latest > $target && $input ne "" && $room > 0} {
+      foreach cell [pad_chain $input] {
+        set delay [pad_delay $cell]
+        if {$delay eq "" || $taken + $delay > $room} break
+        lappend names [get_full_name $cell]
+        set taken [expr {$taken + $delay}]
+        if {$taken >= $latest - $target} break
       }
     }
     if {$taken > 0} continue
