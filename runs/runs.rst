@@ -25,4 +25,14 @@ R05     2dcc50b   global route    -0.781     --         -0.053     0           -
 R06     ad65cad   sign-off        -2.841     -20.48     +0.010     0           9730   946,540
 R07     2edf82c   sign-off        -0.507     -6.26      +0.006     0           9875   971,339
 R08     07c96d1   sign-off        -0.507     -6.26      +0.006     0           0      971,339
+R09     07c96d1   analysis        -0.356     -10.51     --         --          --     --
+R10     dc70d67   clock tree      --         --         --         --          --     917,448
+R11     dc70d67   clock tree      --         --         --         --          --     947,745
+R12     c647dbc   clock tree      --         --         --         --          --     --
+R13     55a1338   global route    --         --         --         --          --     --
 ======  ========  ==============  =========  =========  =========  ==========  =====  =============
+
+R09 is a study of R08's routed layout, and its figures are those of the
+fitted placement estimate on it. R10 to R12 were trials stopped after the
+clock tree, and R13 was stopped at global routing, so their timing figures
+are left out, and R12 and R13 gave no final area.
