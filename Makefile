@@ -7,8 +7,45 @@ ifeq ($(FLOW_HOME),)
   $(error FLOW_HOME is not set; it must point at OpenROAD-flow-scripts/flow)
 endif
 
-WORK_HOME    ?= $(CURDIR)/build/flow
-FLOW_VARIANT ?= base
+WORK_HOME ?= $(CURDIR)/build/flow
+
+# ----------------------------------------------------------------------------
+# Revisions
+# ----------------------------------------------------------------------------
+
+# The highlight-recovery revision is built from copies of rtl/ and tb/ with
+# the change set in eco/hr applied (make hr-sources).
+REVISION ?= base
+
+ifeq ($(REVISION),base)
+  DESIGN_TOP   := rgbw_demosaic
+  DESIGN_JSON  := design.json
+  FUNCTION_OUT := build/signoff/function
+  EARLY_OUT    := build/signoff/early
+  CHECKS_WORK  ?= build/checks
+  HANDOFF_DIR  ?= build/handoff
+  HANDOFF_WORK ?= $(WORK_HOME)/handoff
+  SOURCES      :=
+else ifeq ($(REVISION),hr)
+  DESIGN_TOP   := rgbw_demosaic_hr
+  DESIGN_JSON  := eco/hr/design.json
+  FUNCTION_OUT := build/signoff/function_hr
+  EARLY_OUT    := build/signoff/early_hr
+  CHECKS_WORK  ?= build/checks/rgbw_demosaic_hr
+  HANDOFF_DIR  ?= build/handoff/rgbw_demosaic_hr
+  HANDOFF_WORK ?= $(WORK_HOME)/handoff_hr
+  SOURCES      := hr-sources
+else
+  $(error REVISION is base or hr, not '$(REVISION)')
+endif
+
+SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
+SIGNOFF_OUT    := build/signoff/$(DESIGN_TOP)
+CHECK_TOP      := $(DESIGN_TOP)
+CHECK_DESIGN   := $(DESIGN_JSON)
+HANDOFF_DESIGN := $(DESIGN_TOP)
+
+FLOW_VARIANT ?= $(REVISION)
 RESULTS      := $(WORK_HOME)/results/ihp-sg13g2/rgbw_demosaic/$(FLOW_VARIANT)
 
 # Placement and repair repeat exactly only at a fixed thread count
@@ -19,26 +56,73 @@ export TMPDIR = /tmp
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       DMS_DESIGN_JSON=$(DESIGN_JSON) \
        WORK_HOME=$(WORK_HOME) \
        FLOW_VARIANT=$(FLOW_VARIANT) \
        NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place place-check early test ci signoff cts route finish layout-image clean-flow
+.PHONY: synth floorplan place place-check early test ci signoff cts route finish layout-image clean-flow \
+        hr-sources
+
+# ----------------------------------------------------------------------------
+# Revision sources
+# ----------------------------------------------------------------------------
+
+HR_SOURCES := build/hr/src
+HR_STAGING := build/hr/staging
+HR_PATCHES := eco/hr/rtl.patch eco/hr/tb.patch
+
+# The patches apply to fresh copies in a staging folder, without fuzz or
+# offset. Only files whose content changed are copied on into build/hr/src,
+# so that the others keep their dates and the flow keeps its results.
+hr-sources:
+	python3 eco/hr/make_design.py --check
+	rm -rf $(HR_STAGING)
+	mkdir -p $(HR_STAGING)
+	cp -R rtl tb $(HR_STAGING)/
+	@for change in $(HR_PATCHES); do \
+	  test -f $$change || { echo "hr-sources: $$change is missing"; exit 1; }; \
+	  echo "applying $$change"; \
+	  patch -d $(HR_STAGING) -p1 -F0 -N --batch --no-backup-if-mismatch -i $(CURDIR)/$$change \
+	    > build/hr/patch.log 2>&1; status=$$?; \
+	  cat build/hr/patch.log; \
+	  if [ $$status -ne 0 ] || grep -qE '\(offset -?[0-9]+ lines?\)|with fuzz|FAILED|rejects|malformed|garbage|Reversed' build/hr/patch.log; then \
+	    echo "hr-sources: $$change does not apply cleanly to rtl/ and tb/"; exit 1; \
+	  fi; \
+	done
+	@if find $(HR_STAGING) -name '*.rej' | grep -q .; then \
+	  echo "hr-sources: the patches left rejects in $(HR_STAGING)"; exit 1; \
+	fi
+	mkdir -p $(HR_SOURCES)
+	rsync -rc --delete $(HR_STAGING)/ $(HR_SOURCES)/
+	@python3 -c 'import json,os,sys; design = json.load(open(sys.argv[1])); \
+	  listed = design["files"] + design["bench"]["files"]; \
+	  missing = [name for name in listed if not os.path.isfile(name)]; \
+	  sys.exit("hr-sources: the sources miss " + " ".join(missing) if missing else 0)' eco/hr/design.json
 
 # ----------------------------------------------------------------------------
 # Flow stages
 # ----------------------------------------------------------------------------
 
 # A stage is redone when the content of its inputs changes, not their dates
-STAGES = python3 flow/stages.py $(1) --results $(RESULTS) \
+STAGES = python3 flow/stages.py $(1) --design $(DESIGN_JSON) --results $(RESULTS) \
          --logs $(WORK_HOME)/logs/ihp-sg13g2/rgbw_demosaic/$(FLOW_VARIANT) \
          --reports $(WORK_HOME)/reports/ihp-sg13g2/rgbw_demosaic/$(FLOW_VARIANT) \
-         --stamps $(WORK_HOME)/stamps/$(FLOW_VARIANT)
+         --stamps $(WORK_HOME)/stamps/$(FLOW_VARIANT) \
+         --objects $(WORK_HOME)/objects/ihp-sg13g2/rgbw_demosaic/$(FLOW_VARIANT)
 
-synth floorplan place cts route finish:
+# Each stage is stamped as soon as it ends, so that a run stopped later
+# keeps the stages that it finished.
+synth floorplan place cts route finish: $(SOURCES)
 	$(call STAGES,prepare)
 	$(ORFS) $@
 	$(call STAGES,record)
+
+floorplan: synth
+place: floorplan
+cts: place
+route: cts
+finish: route
 
 layout-image: place
 	openroad -python -exit flow/layout_image.py $(RESULTS)/3_place.odb build/layout.png 900
@@ -51,8 +135,8 @@ place-check: place
 	$(ORFS) dms-place-check
 
 early: place
-	signoff run signoff/rgbw_demosaic.toml --early $(RESULTS)/3_place.odb \
-	  -j $(NUM_CORES) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb \
+	  -j $(NUM_CORES) --out $(EARLY_OUT)
 
 clean-flow:
 	$(ORFS) clean_all
@@ -61,19 +145,26 @@ clean-flow:
 # Model, bench and landing checks
 # ----------------------------------------------------------------------------
 
-test:
+test: $(SOURCES)
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
-	signoff run signoff/rgbw_demosaic.toml --only lock,design,bench,coverage,mutants \
-	  -j $(NUM_CORES) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	  -j $(NUM_CORES) --out $(FUNCTION_OUT)
 
+# The base's landing checks, then the revision's bench and its flow through
+# placement
+ifeq ($(REVISION),base)
 ci: test check-four-state place-check early
+	$(MAKE) --no-print-directory REVISION=hr FLOW_VARIANT=hr test place-check early
+else
+ci: test place-check early
+endif
 
 # Full sign-off from a clean checkout: the layout, the sign-off command in
 # every mode, then the project's own checks on the same layout
 signoff: finish
 	@status=0; \
-	signoff run signoff/rgbw_demosaic.toml -j $(NUM_CORES) --out build/signoff/rgbw_demosaic || status=1; \
-	$(MAKE) --no-print-directory own-checks CLOCK_SPEF_DIR=build/signoff/rgbw_demosaic/parasitics || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory REVISION=$(REVISION) own-checks CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	exit $$status
 
 include checks/checks.mk

@@ -5,8 +5,10 @@
 
 CHECKS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 
-RESULTS     ?= build/flow/results/ihp-sg13g2/rgbw_demosaic/base
-CHECKS_WORK ?= build/checks
+RESULTS      ?= build/flow/results/ihp-sg13g2/rgbw_demosaic/base
+CHECKS_WORK  ?= build/checks
+CHECK_TOP    ?= rgbw_demosaic
+CHECK_DESIGN ?= design.json
 
 # Optional inputs: the netlist and SPEF folder of a signoff run, another
 # database for the clock check, and the RTL front end of the X check.
@@ -22,10 +24,10 @@ FOUR_STATE_FRONTEND ?= yosys
 # ----------------------------------------------------------------------------
 
 CHECK_SCAN = python3 $(CHECKS_DIR)/scan_shift.py --results $(RESULTS) --work $(CHECKS_WORK)/scan_shift \
-             $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST))
+             --top $(CHECK_TOP) $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST))
 
 CHECK_FOUR_STATE = python3 $(CHECKS_DIR)/four_state.py --work $(CHECKS_WORK)/four_state \
-                   --frontend $(FOUR_STATE_FRONTEND)
+                   --frontend $(FOUR_STATE_FRONTEND) --top $(CHECK_TOP) --design $(CHECK_DESIGN)
 
 CHECK_CLOCKS = RESULTS=$(abspath $(RESULTS)) CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
                CLOCK_WORK=$(abspath $(CHECKS_WORK))/clock_tree \

@@ -17,7 +17,8 @@ proc setting {name default} {
   return $default
 }
 
-set results   [setting RESULTS $project/build/flow/results/ihp-sg13g2/rgbw_demosaic/base]
+set variant   [setting FLOW_VARIANT base]
+set results   [setting RESULTS $project/build/flow/results/ihp-sg13g2/rgbw_demosaic/$variant]
 set odb       [setting CLOCK_ODB $results/6_final.odb]
 set spef_dir  [setting CLOCK_SPEF_DIR ""]
 set sdc_dir   [setting CLOCK_SDC_DIR $project/constraints]

@@ -91,7 +91,7 @@ def run(command, log, timeout, cwd):
 # Testbench
 # ----------------------------------------------------------------------------
 
-def testbench():
+def testbench(top):
     half = CLK_PERIOD_NS / 2
     lines = ["`timescale 1ns/1ps", f"module {NAME}_tb;", ""]
     for direction, width, name in PORTS:
@@ -120,7 +120,7 @@ def testbench():
         "  reg checking = 1'b0;",
         "  reg [1:0] response;",
         "",
-        f"  {TOP} dut (",
+        f"  {top} dut (",
         f"    {connections}",
         "  );",
         "",
@@ -248,12 +248,12 @@ def testbench():
 # Sources
 # ----------------------------------------------------------------------------
 
-def rtl_files():
+def rtl_files(description):
     try:
-        with open(os.path.join(PROJECT, "design.json")) as text:
+        with open(os.path.join(PROJECT, description)) as text:
             files = json.load(text)["files"]
     except (OSError, ValueError, KeyError) as error:
-        fail(f"design.json could not be read: {error}")
+        fail(f"{description} could not be read: {error}")
     paths = [os.path.join(PROJECT, name) for name in files]
     missing = [name for name, path in zip(files, paths) if not os.path.isfile(path)]
     if missing:
@@ -264,11 +264,11 @@ def rtl_files():
 # Icarus rejects a few packed array selects of the RTL, so this front end
 # simulates the RTL as Yosys elaborates it. Its muxes pass X on where the
 # RTL's if statements would pick a branch, so it tends to be stricter.
-def elaborate_with_yosys(work, files, timeout):
+def elaborate_with_yosys(work, top, files, timeout):
     with open(os.path.join(work, "stubs.v"), "w") as stubs:
         stubs.write(STUBS)
-    script = (f"read_verilog -lib stubs.v; read_slang --top {TOP} {' '.join(files)}; "
-              f"hierarchy -top {TOP}; proc; opt_clean; write_verilog -noattr elaborated.v")
+    script = (f"read_verilog -lib stubs.v; read_slang --top {top} {' '.join(files)}; "
+              f"hierarchy -top {top}; proc; opt_clean; write_verilog -noattr elaborated.v")
     if run(["yosys", "-q", "-p", script], os.path.join(work, "yosys.log"), timeout, work):
         fail(f"yosys could not elaborate the RTL, see {work}/yosys.log")
     return ["elaborated.v"]
@@ -317,6 +317,8 @@ def main():
     parser.add_argument("--frontend", choices=["icarus", "yosys"], default="icarus")
     parser.add_argument("--rtl", nargs="*", default=None)
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--top", default=TOP)
+    parser.add_argument("--design", default="design.json")
     args = parser.parse_args()
 
     for tool in ("iverilog", "vvp") + (("yosys",) if args.frontend == "yosys" else ()):
@@ -328,14 +330,14 @@ def main():
 
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
-    files = [os.path.abspath(f) for f in args.rtl] if args.rtl else rtl_files()
+    files = [os.path.abspath(f) for f in args.rtl] if args.rtl else rtl_files(args.design)
 
     with open(os.path.join(work, "clock_gate.v"), "w") as model:
         model.write(CLOCK_GATE_MODEL)
     with open(os.path.join(work, f"{NAME}_tb.sv"), "w") as bench:
-        bench.write(testbench())
+        bench.write(testbench(args.top))
 
-    design = elaborate_with_yosys(work, files, args.timeout) if args.frontend == "yosys" else files
+    design = elaborate_with_yosys(work, args.top, files, args.timeout) if args.frontend == "yosys" else files
     sources = [f"{NAME}_tb.sv", *design, "clock_gate.v"] + [os.path.join(SRAM_DIR, m) for m in SRAM_MODELS]
     compile_log = os.path.join(work, "compile.log")
     if run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", f"{NAME}_tb", "-o", f"{NAME}.vvp", *sources],

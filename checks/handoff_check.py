@@ -36,10 +36,10 @@ def expand(name, msb, lsb):
 # Readers
 # ----------------------------------------------------------------------------
 
-def netlist_ports(text):
-    match = re.search(rf"^module\s+{DESIGN}\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M)
+def netlist_ports(text, design):
+    match = re.search(rf"^module\s+{design}\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M)
     if not match:
-        raise ValueError(f"no module {DESIGN}")
+        raise ValueError(f"no module {design}")
     ports = set()
     declaration = r"^\s*(?:input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);"
     for msb, lsb, names in re.findall(declaration, match.group(2), re.M):
@@ -48,10 +48,10 @@ def netlist_ports(text):
     return ports
 
 
-def lef_macro(text):
-    match = re.search(rf"^MACRO\s+{DESIGN}\s*$(.*?)^END\s+{DESIGN}\s*$", text, re.S | re.M)
+def lef_macro(text, design):
+    match = re.search(rf"^MACRO\s+{design}\s*$(.*?)^END\s+{design}\s*$", text, re.S | re.M)
     if not match:
-        raise ValueError(f"no MACRO {DESIGN}")
+        raise ValueError(f"no MACRO {design}")
     body = match.group(1)
     signals = set()
     pin_layers = set()
@@ -120,12 +120,14 @@ def main():
     parser.add_argument("folder", type=Path)
     parser.add_argument("--c-scale", type=float, required=True,
                         help="C scale of the slow (+) and fast (-) SPEF against typical")
+    parser.add_argument("--design", default=DESIGN, help="name of the block in the views")
     args = parser.parse_args()
     folder = args.folder
+    design = args.design
 
-    views = [f"{DESIGN}.gds", f"{DESIGN}.lef", f"{DESIGN}.v", f"{DESIGN}.pins"]
-    views += [f"{DESIGN}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
-    views += [f"{DESIGN}_{mode}.sdc" for mode in MODES]
+    views = [f"{design}.gds", f"{design}.lef", f"{design}.v", f"{design}.pins"]
+    views += [f"{design}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+    views += [f"{design}_{mode}.sdc" for mode in MODES]
 
     failures = []
     checked = 0
@@ -149,11 +151,11 @@ def main():
 
     # Netlist ports are the reference for every other view
     try:
-        ports = netlist_ports(read(f"{DESIGN}.v"))
+        ports = netlist_ports(read(f"{design}.v"), design)
     except ValueError as error:
         ports = set()
-        check(False, f"{DESIGN}.v: {error}")
-    check(len(ports) > 0, f"{DESIGN}.v: no ports found")
+        check(False, f"{design}.v: {error}")
+    check(len(ports) > 0, f"{design}.v: no ports found")
 
     def compare(view, found):
         missing = sorted(ports - found)
@@ -162,21 +164,21 @@ def main():
               f"{view}: pins differ from the netlist ports, missing {missing[:8]}, extra {extra[:8]}")
 
     try:
-        signals, pin_layers, obstructed, chip_layer = lef_macro(read(f"{DESIGN}.lef"))
-        compare(f"{DESIGN}.lef", signals)
-        check(pin_layers <= PIN_LAYERS, f"{DESIGN}.lef: signal pins on {sorted(pin_layers - PIN_LAYERS)}")
-        check(OBSTRUCTED <= obstructed, f"{DESIGN}.lef: no obstruction on {sorted(OBSTRUCTED - obstructed)}")
-        check(not chip_layer, f"{DESIGN}.lef: shapes on {CHIP_LAYER}, which is left to the chip")
+        signals, pin_layers, obstructed, chip_layer = lef_macro(read(f"{design}.lef"), design)
+        compare(f"{design}.lef", signals)
+        check(pin_layers <= PIN_LAYERS, f"{design}.lef: signal pins on {sorted(pin_layers - PIN_LAYERS)}")
+        check(OBSTRUCTED <= obstructed, f"{design}.lef: no obstruction on {sorted(OBSTRUCTED - obstructed)}")
+        check(not chip_layer, f"{design}.lef: shapes on {CHIP_LAYER}, which is left to the chip")
     except ValueError as error:
-        check(False, f"{DESIGN}.lef: {error}")
+        check(False, f"{design}.lef: {error}")
 
     try:
-        compare(f"{DESIGN}.pins", pin_order(read(f"{DESIGN}.pins")))
+        compare(f"{design}.pins", pin_order(read(f"{design}.pins")))
     except ValueError as error:
-        check(False, f"{DESIGN}.pins: {error}")
+        check(False, f"{design}.pins: {error}")
 
     for corner, (voltage, temperature) in CORNERS.items():
-        name = f"{DESIGN}_{corner}.lib"
+        name = f"{design}_{corner}.lib"
         text = read(name)
         compare(name, liberty_pins(text))
         conditions = liberty_conditions(text)
@@ -187,10 +189,10 @@ def main():
     # The slow and fast SPEF are the typical one scaled in C, with R kept
     totals = {}
     for corner in CORNERS:
-        name = f"{DESIGN}_{corner}.spef"
+        name = f"{design}_{corner}.spef"
         header, capacitance, resistance = spef_totals(folder / name)
-        check(header.startswith("*SPEF") and f'*DESIGN "{DESIGN}"' in header and capacitance > 0 and resistance > 0,
-              f"{name}: not a SPEF of {DESIGN} with R and C")
+        check(header.startswith("*SPEF") and f'*DESIGN "{design}"' in header and capacitance > 0 and resistance > 0,
+              f"{name}: not a SPEF of {design} with R and C")
         totals[corner] = (capacitance, resistance)
     for corner, factor in (("slow", 1 + args.c_scale), ("fast", 1 - args.c_scale)):
         for index, quantity in enumerate(("capacitance", "resistance")):
@@ -198,11 +200,11 @@ def main():
                 factor = 1.0
             ratio = totals[corner][index] / totals["typ"][index] if totals["typ"][index] else 0.0
             check(abs(ratio - factor) < 0.002,
-                  f"{DESIGN}_{corner}.spef: total {quantity} is {ratio:.4f} of typical, expected {factor:.4f}")
+                  f"{design}_{corner}.spef: total {quantity} is {ratio:.4f} of typical, expected {factor:.4f}")
 
     # A mode's SDC must stand alone, without the sign-off procedures
     for mode in MODES:
-        name = f"{DESIGN}_{mode}.sdc"
+        name = f"{design}_{mode}.sdc"
         text = read(name)
         check("create_clock" in text and not re.search(r"^\s*source\s", text, re.M),
               f"{name}: no clock, or it sources another file")

@@ -111,12 +111,12 @@ def verilog_name(name):
     return "\\" + plain + " "
 
 
-def top_ports(netlist):
+def top_ports(netlist, top):
     ports = []
     inside = False
     with open(netlist) as text:
         for line in text:
-            if re.match(rf"\s*module\s+{TOP}\b", line):
+            if re.match(rf"\s*module\s+{top}\b", line):
                 inside = True
                 continue
             if not inside:
@@ -128,7 +128,7 @@ def top_ports(netlist):
                 width = abs(int(match.group(2)) - int(match.group(3))) + 1 if match.group(2) else 1
                 ports.append((match.group(1), width, match.group(4)))
     if not inside:
-        fail(f"module {TOP} not found in {netlist}")
+        fail(f"module {top} not found in {netlist}")
     return ports
 
 
@@ -141,7 +141,7 @@ def scan_flop_count(netlist):
 # Testbench
 # ----------------------------------------------------------------------------
 
-def testbench(ports, chains, shifts):
+def testbench(top, ports, chains, shifts):
     held = {"scan_mode": 1, "scan_en": 1, "rst_n": 1, "axil_rst_n": 1}
     names = {name for _, _, name in ports}
     for needed in ("clk", "axil_clk", "scan_in", "scan_out", *held):
@@ -165,7 +165,7 @@ def testbench(ports, chains, shifts):
         f"  reg [{CHAINS - 1}:0] pattern [0:{shifts - 1}];",
         "  integer cycle;",
         "",
-        f"  {TOP} dut ({', '.join(connections)});",
+        f"  {top} dut ({', '.join(connections)});",
         "",
         "  // Both clock pins in phase, as the tester drives them",
         "  always begin",
@@ -215,6 +215,7 @@ def main():
     parser.add_argument("--netlist", default="")
     parser.add_argument("--chains", default="")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--top", default=TOP)
     args = parser.parse_args()
 
     if not PDK_ROOT or not os.path.isfile(STDCELL_LIB):
@@ -269,7 +270,7 @@ def main():
         for cycle in range(shifts):
             memory.write("".join(str(pattern[chain][cycle]) for chain in reversed(range(CHAINS))) + "\n")
     with open(os.path.join(work, f"{NAME}_tb.v"), "w") as bench:
-        bench.write(testbench(top_ports(netlist), chains, shifts))
+        bench.write(testbench(args.top, top_ports(netlist, args.top), chains, shifts))
 
     # Simulation
     sources = [f"{NAME}_tb.v", "netlist.v", "cells.v", "clock_gate.v"]

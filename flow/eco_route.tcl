@@ -62,16 +62,22 @@ report_state "before repair"
 # Repair
 # ----------------------------------------------------------------------------
 
-set before [dict create]
-set locked {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked [$inst getName]
+# Every placed cell is locked, and the masters are kept so that resized
+# cells can be found afterwards
+proc lock_cells {} {
+  set before [dict create]
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [$inst getName]
+    }
   }
+  return [list $before $locked]
 }
 
+lassign [lock_cells] before locked
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -190,15 +196,7 @@ for {set round 1} {$round <= $::env(DMS_ECO_CHECK_ROUNDS)} {incr round} {
   puts "ECO electrical check $round: [llength $violators] pins over the limits, hold slack $hold ns"
   if {![llength $violators] && $hold >= 0.0} break
 
-  set before [dict create]
-  set locked {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked [$inst getName]
-    }
-  }
+  lassign [lock_cells] before locked
   global_route -start_incremental
 
   set nets {}

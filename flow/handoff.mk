@@ -7,11 +7,12 @@
 HANDOFF_FLOW    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 HANDOFF_PROJECT := $(patsubst %/,%,$(dir $(HANDOFF_FLOW)))
 
+HANDOFF_DESIGN  ?= rgbw_demosaic
 HANDOFF_DIR     ?= build/handoff
 HANDOFF_WORK    ?= $(WORK_HOME)/handoff
 HANDOFF_THREADS ?= 4
 
-HANDOFF_VIEW    = $(HANDOFF_DIR)/rgbw_demosaic
+HANDOFF_VIEW    = $(HANDOFF_DIR)/$(HANDOFF_DESIGN)
 HANDOFF_CORNERS = slow fast typ
 HANDOFF_MODES   = func shift
 
@@ -57,19 +58,27 @@ HANDOFF_RUN = mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK) && \
 HANDOFF_FILES = $(addprefix $(HANDOFF_VIEW),.gds .lef .v .pins \
                   $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc))
 
+# The model script names its library and cell after the base. A revision's
+# model takes the block's own name, as its LEF and netlist do.
+HANDOFF_MODEL_NAME = sed -i -e '1s/^library (rgbw_demosaic_/library ($(HANDOFF_DESIGN)_/' \
+                       -e 's/^  cell ("rgbw_demosaic") {/  cell ("$(HANDOFF_DESIGN)") {/' $@ && \
+                     grep -q '^  cell ("$(HANDOFF_DESIGN)") {' $@ \
+                     || { echo "$@ holds no cell $(HANDOFF_DESIGN)"; rm -f $@; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/MANIFEST
-	python3 $(HANDOFF_PROJECT)/checks/handoff_check.py $(HANDOFF_DIR) --c-scale $(HANDOFF_C_SCALE)
+	python3 $(HANDOFF_PROJECT)/checks/handoff_check.py $(HANDOFF_DIR) --c-scale $(HANDOFF_C_SCALE) \
+	  --design $(HANDOFF_DESIGN)
 
 $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES)
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)) > MANIFEST
 
 $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v:
-	@echo "$@ is missing: the hand-off needs the finished layout (make finish)"; exit 1
+	@echo "$@ is missing: the hand-off needs the finished layout (make REVISION=$(REVISION) finish)"; exit 1
 
 $(HANDOFF_VIEW).gds: $(RESULTS)/6_final.gds
 	mkdir -p $(HANDOFF_DIR)
@@ -93,3 +102,4 @@ $(HANDOFF_WORK)/func_model.sdc: $(HANDOFF_PROJECT)/constraints/func.sdc
 $(HANDOFF_VIEW)_%.lib: $(HANDOFF_VIEW)_%.spef $(HANDOFF_WORK)/func_model.sdc \
     $(HANDOFF_SLOW_LIBS) $(HANDOFF_FAST_LIBS) $(HANDOFF_TYP_LIBS) $(HANDOFF_FLOW)/handoff_model.tcl
 	$(call HANDOFF_RUN,handoff_model.tcl,model_$*,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_WORK)/func_model.sdc)
+	$(HANDOFF_MODEL_NAME)

@@ -9,7 +9,8 @@ source newer than every result. Before the flow runs, 'prepare' compares a
 hash of each stage's inputs with the stamp that 'record' wrote after the
 stage last finished. Stages whose inputs are unchanged get their results
 touched in stage order, so make keeps them. The first changed stage and every
-later one lose their results, so make redoes them."""
+later one lose their results, so make redoes them. Synthesis hashes the design
+description, design.json or a revision's, and the sources that it lists."""
 
 import argparse
 import glob
@@ -26,7 +27,7 @@ PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # and the sections of flow/config.mk that it reads
 STAGES = [
     ("synth", "1_", "1_synth.odb",
-     ["design.json", "constraints/*.sdc"],
+     ["constraints/*.sdc"],
      ["", "Sources and constraints", "Line buffer SRAM", "Corners", "Synthesis"]),
     ("floorplan", "2_", "2_floorplan.odb",
      ["flow/floorplan.tcl", "flow/scan_replace.tcl", "flow/macros.tcl", "flow/tapcell.tcl",
@@ -66,18 +67,27 @@ def config_sections():
     return sections
 
 
-def rtl_files():
-    design = json.load(open(os.path.join(PROJECT, "design.json")))
-    return design["files"]
+# The description goes first and its sources after the stage's own inputs,
+# the order that the base's stamps were hashed in. A revision's sources are
+# built from the patches beside its description, so a changed patch redoes
+# synthesis even before the sources are rebuilt.
+def synth_inputs(description, inputs):
+    try:
+        files = json.load(open(os.path.join(PROJECT, description)))["files"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        sys.exit(f"stages: the design description {description} could not be read: {error}")
+    folder = os.path.dirname(os.path.relpath(os.path.join(PROJECT, description), PROJECT))
+    patches = [os.path.join(folder, "*.patch")] if folder else []
+    return [description] + inputs + files + patches
 
 
-def stage_hashes():
+def stage_hashes(description):
     sections = config_sections()
     previous = ""
     hashes = []
     for name, prefix, marker, inputs, wanted in STAGES:
         digest = hashlib.sha256(previous.encode())
-        patterns = inputs + (rtl_files() if name == "synth" else [])
+        patterns = synth_inputs(description, inputs) if name == "synth" else inputs
         for pattern in patterns:
             paths = sorted(glob.glob(os.path.join(PROJECT, pattern)))
             if not paths:
@@ -103,9 +113,16 @@ def stage_files(folders, prefix):
 
 def prepare(arguments):
     folders = [arguments.results, arguments.logs, arguments.reports]
-    hashes = stage_hashes()
-    moment = time.time() - 2.0 * len(STAGES)
+    hashes = stage_hashes(arguments.design)
+    moment = time.time() - 2.0 * len(STAGES) - 1.0
     kept = True
+
+    # The flow's objects (merged Liberty, the clock period taken from the
+    # SDC) precede synthesis. In a fresh checkout the SDC is newer than a
+    # kept objects folder, and make then redid synthesis (runs R10 to R12).
+    for root, _, names in os.walk(arguments.objects):
+        for filename in names:
+            os.utime(os.path.join(root, filename), (moment, moment))
     for (name, prefix, marker, _, _), digest in zip(STAGES, hashes):
         stamp = os.path.join(arguments.stamps, name)
         recorded = open(stamp).read().strip() if os.path.exists(stamp) else ""
@@ -127,7 +144,7 @@ def prepare(arguments):
 
 def record(arguments):
     os.makedirs(arguments.stamps, exist_ok=True)
-    for (name, prefix, marker, _, _), digest in zip(STAGES, stage_hashes()):
+    for (name, prefix, marker, _, _), digest in zip(STAGES, stage_hashes(arguments.design)):
         if not os.path.exists(os.path.join(arguments.results, marker)):
             break
         with open(os.path.join(arguments.stamps, name), "w") as stamp:
@@ -142,6 +159,9 @@ def main():
     parser.add_argument("--logs", required=True)
     parser.add_argument("--reports", required=True)
     parser.add_argument("--stamps", required=True)
+    parser.add_argument("--objects", required=True)
+    parser.add_argument("--design", default=os.environ.get("DMS_DESIGN_JSON") or "design.json",
+                        help="design description, relative to the project")
     arguments = parser.parse_args()
     if arguments.action == "prepare":
         prepare(arguments)
