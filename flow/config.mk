@@ -85,6 +85,21 @@ export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8470
 export REMOVE_ABC_BUFFERS     = 1
 
+# Yosys's ABC takes its wire-load model from the mapped area. The base maps
+# to 316,723 um2, inside the 50k band that ends at 317,520 um2. The revision
+# fell into the 100k band in the same die, and ABC buffered every net about
+# three times (100,607 instances, run R15). Its synthesis reads a copy of
+# the slow library in which that band takes the 50k model, the base's.
+ifeq ($(FLOW_VARIANT),hr)
+SYNTH_STDCELL := $(SRAM_VIEWS)/sg13g2_stdcell_slow_1p08V_125C.lib
+export LIB_FILES = $(SYNTH_STDCELL) $(ADDITIONAL_SLOW_LIBS)
+
+$(SYNTH_STDCELL): $(SRAM_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+	mkdir -p $(SRAM_VIEWS)
+	sed -e 's/wire_load_from_area (317520, 635040, 100k)/wire_load_from_area (317520, 635040, 50k)/' $< > $@
+	grep -q 'wire_load_from_area (317520, 635040, 50k)' $@
+endif
+
 # Every register maps to sg13g2_dfrbp_1, whose scan twin sg13g2_sdfrbp_1 is
 # swapped in after the floorplan. The other scan cells stay out of repair.
 export DONT_USE_CELLS += sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 \
