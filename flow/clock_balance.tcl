@@ -246,8 +246,11 @@ proc balance_clock {clock branches target} {
 
 # On the routed block a branch can arrive later than its padding allowed
 # for. Padding cells right above the driver of such a branch are taken out,
-# nearest first, as far as its earliest sink allows, so that the latest
-# branch is shortened instead of the others padded up to it.
+# nearest first, so that the latest branch is shortened instead of the
+# others padded up to it. Its earliest sink may then fall up to one window
+# below the window, and the padding pass that follows lifts it back. Held
+# to the window itself, the trim left one leaf of the white infill at
+# 3.002 ns (run R14), since the padding above it also served early leaves.
 proc pad_chain {pin} {
   set chain {}
   while {1} {
@@ -306,7 +309,7 @@ proc trim_pass {branches arrivals target window} {
     # Padding above the driver of a late branch
     set taken 0.0
     set input [dict get $branches $name input]
-    set room  [expr {$earliest - ($target - $window)}]
+    set room  [expr {$earliest - ($target - 2 * $window)}]
     if {$latest > $target && $input ne "" && $room > 0} {
       foreach cell [pad_chain $input] {
         set delay [pad_delay $cell]

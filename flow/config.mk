@@ -85,6 +85,15 @@ export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8470
 export REMOVE_ABC_BUFFERS     = 1
 
+# Every register maps to sg13g2_dfrbp_1, whose scan twin sg13g2_sdfrbp_1 is
+# swapped in after the floorplan. The other scan cells stay out of repair.
+export DONT_USE_CELLS += sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 \
+                         sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
+
+# ----------------------------------------------------------------------------
+# Revision synthesis
+# ----------------------------------------------------------------------------
+
 # Yosys's ABC takes its wire-load model from the mapped area. The base maps
 # to 316,723 um2, inside the 50k band that ends at 317,520 um2. The revision
 # fell into the 100k band in the same die, and ABC buffered every net about
@@ -99,11 +108,6 @@ $(SYNTH_STDCELL): $(SRAM_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 	sed -e 's/wire_load_from_area (317520, 635040, 100k)/wire_load_from_area (317520, 635040, 50k)/' $< > $@
 	grep -q 'wire_load_from_area (317520, 635040, 50k)' $@
 endif
-
-# Every register maps to sg13g2_dfrbp_1, whose scan twin sg13g2_sdfrbp_1 is
-# swapped in after the floorplan. The other scan cells stay out of repair.
-export DONT_USE_CELLS += sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 \
-                         sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -242,6 +246,9 @@ export DMS_ECO_HOLD_MARGIN   = 0.02
 export DMS_ECO_CLOCK_WINDOW  = 0.3
 export DMS_ECO_CHECK_ROUNDS  = 2
 export DMS_ECO_DRIVE_BUFFER  = sg13g2_buf_8
+
+# Nets on failing paths above this capacitance (pF) get a drive buffer
+export DMS_ECO_DRIVE_CAP     = 0.12
 
 # ----------------------------------------------------------------------------
 # Finish

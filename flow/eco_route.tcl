@@ -124,6 +124,50 @@ repair_design -slew_margin $::env(DMS_ECO_SLEW_MARGIN) -cap_margin $::env(DMS_EC
 
 # Setup is repaired without new buffers, which can string into chains
 repair_timing -setup -skip_buffering -setup_margin $::env(DMS_ECO_SETUP_MARGIN) -repair_tns 100
+
+# Sizing cannot help a small gate or flip-flop that drives a long wire
+# (u_solver.high_sum[22] drove 284 fF with 1.5 ns of delay on the worst
+# path of run R14). Each such net on a failing path gets a strong buffer
+# beside its driver, and setup is repaired again.
+proc failing_long_nets {limit} {
+  set nets {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      set db_net [[ord::get_db_block] findNet [get_full_name $net]]
+      if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} continue
+      if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(DMS_ECO_DRIVE_BUFFER)} continue
+      if {[sta::Net_capacitance $net [sta::cmd_scene] max] > $limit * 1e-12} {
+        lappend nets [get_full_name $net]
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+set ::eco_drives 0
+proc drive_nets {nets} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach net $nets {
+    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    set loads  [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"]
+    if {$driver eq "" || ![llength $loads]} continue
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+    incr ::eco_drives
+    insert_buffer -buffer_cell $::env(DMS_ECO_DRIVE_BUFFER) -load_pins $loads \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_drive_$::eco_drives -net_name eco_drive_$::eco_drives
+  }
+  return [llength $nets]
+}
+
+set long_nets [failing_long_nets $::env(DMS_ECO_DRIVE_CAP)]
+puts "ECO setup: [drive_nets $long_nets] long nets on failing paths given a drive buffer"
+if {[llength $long_nets]} {
+  repair_timing -setup -skip_buffering -setup_margin $::env(DMS_ECO_SETUP_MARGIN) -repair_tns 100
+}
 repair_timing -hold -hold_margin $::env(DMS_ECO_HOLD_MARGIN) -max_buffer_percent 5
 report_state "after repair, before routing"
 
@@ -203,19 +247,7 @@ for {set round 1} {$round <= $::env(DMS_ECO_CHECK_ROUNDS)} {incr round} {
   foreach name $violators {
     lappend nets [get_full_name [get_nets -of_objects [get_pins $name]]]
   }
-  set count 0
-  foreach net [lsort -unique $nets] {
-    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
-    set loads  [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"]
-    if {$driver eq "" || ![llength $loads]} continue
-    set dbu [$block getDbUnitsPerMicron]
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
-    incr count
-    insert_buffer -buffer_cell $::env(DMS_ECO_DRIVE_BUFFER) -load_pins $loads \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name eco_drive_$count -net_name eco_drive_$count
-  }
-  puts "ECO electrical check $round: $count nets given a drive buffer"
+  puts "ECO electrical check $round: [drive_nets [lsort -unique $nets]] nets given a drive buffer"
   if {$hold < 0.0} {
     repair_timing -hold -hold_margin $::env(DMS_ECO_HOLD_MARGIN) -max_buffer_percent 2
   }

@@ -95,6 +95,9 @@ def stage_hashes(description):
             for path in paths:
                 digest.update(os.path.relpath(path, PROJECT).encode())
                 digest.update(open(path, "rb").read())
+        # The base's own synthesis does not read the revision's settings
+        if name == "synth" and os.path.basename(description) != "design.json":
+            wanted = wanted + ["Revision synthesis"]
         for title in wanted:
             if title not in sections:
                 sys.exit(f"stages: flow/config.mk has no section '{title}'")
