@@ -429,7 +429,10 @@ equals the base's.
 
 The registers of the revision are given in the interface description,
 section 3.4. In this section ``KNEE`` and ``ENABLE`` are the shadow copies of
-the ``HIGHLIGHT`` fields, loaded with the rest of the set (section 6).
+the ``HIGHLIGHT`` fields. They load one ``clk`` cycle after the rest of the set
+(section 6), from the register value held at the load, so that the load's
+select keeps the fan-out of the base. No pixel is in the pipeline at a load,
+so the cycle is never seen at the output.
 
 8.1 Knee and clip
 -----------------
@@ -484,10 +487,10 @@ KNEE    delta  e     slope  w(KNEE + 1)  w(midpoint)  w(4094)   w(4095)
 ======  =====  ====  =====  ===========  ===========  ========  ========
 
 The slope is computed by a serial divider in the ``clk`` domain, so no
-divider lies on the pixel path. It starts at every shadow load, the forced
-load after a core reset included. One cycle forms ``e`` and ``mant``, and ten
-cycles give the ten quotient bits, so the slope is ready 11 cycles after the
-load. The first pixel of a frame reaches the weight at least four line
+divider lies on the pixel path. It starts when ``KNEE`` loads, after every
+shadow load, the forced load after a core reset included. One cycle forms
+``e`` and ``mant``, and ten cycles give the ten quotient bits, so the slope
+is ready 11 cycles after ``KNEE`` loads and 12 after the rest of the set. The first pixel of a frame reaches the weight at least four line
 periods after its start of frame, which is at least 136 cycles at the
 smallest frame (four strobes, 29 drain strobes and one preload a line). The
 previous frame's flush has ended before a start of frame is accepted, so no

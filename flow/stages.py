@@ -117,15 +117,27 @@ def stage_files(folders, prefix):
 def prepare(arguments):
     folders = [arguments.results, arguments.logs, arguments.reports]
     hashes = stage_hashes(arguments.design)
-    moment = time.time() - 2.0 * len(STAGES) - 1.0
+    # Kept results must stay newer than the sources of a checkout laid just
+    # before, which make compares with them
+    newest = max(os.path.getmtime(os.path.join(root, filename))
+                 for folder in ("rtl", "constraints", "flow", "eco")
+                 for root, _, names in os.walk(os.path.join(PROJECT, folder)) for filename in names)
+    moment = max(time.time() - 2.0 * len(STAGES) - 1.0, newest + 1.0)
     kept = True
 
-    # The flow's objects (merged Liberty, the clock period taken from the
-    # SDC) precede synthesis. In a fresh checkout the SDC is newer than a
-    # kept objects folder, and make then redid synthesis (runs R10 to R12).
-    for root, _, names in os.walk(arguments.objects):
-        for filename in names:
-            os.utime(os.path.join(root, filename), (moment, moment))
+    # The flow's objects (merged Liberty) and the results that no stage
+    # prefix names (the clock period taken from the SDC) precede synthesis.
+    # In a fresh checkout the SDC is newer than both, and make then redid
+    # synthesis (runs R10 to R16).
+    prefixes = tuple(prefix for _, prefix, _, _, _ in STAGES)
+    early = [os.path.join(root, filename)
+             for root, _, names in os.walk(arguments.objects) for filename in names]
+    if os.path.isdir(arguments.results):
+        early += [os.path.join(arguments.results, filename) for filename in os.listdir(arguments.results)
+                  if not filename.startswith(prefixes)]
+    for path in early:
+        if os.path.isfile(path):
+            os.utime(path, (moment, moment))
     for (name, prefix, marker, _, _), digest in zip(STAGES, hashes):
         stamp = os.path.join(arguments.stamps, name)
         recorded = open(stamp).read().strip() if os.path.exists(stamp) else ""
