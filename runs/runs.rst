@@ -30,6 +30,8 @@ R10     dc70d67   clock tree      --         --         --         --          -
 R11     dc70d67   clock tree      --         --         --         --          --     947,745
 R12     c647dbc   clock tree      --         --         --         --          --     --
 R13     55a1338   global route    --         --         --         --          --     --
+R14     fe08e8c   sign-off        -0.571     -0.943     +0.021     0           0      919,044
+R17     0989b10   placement       --         --         --         --          --     --
 ======  ========  ==============  =========  =========  =========  ==========  =====  =============
 
 R09 is a study of R08's routed layout, and its figures are those of the
