@@ -241,10 +241,10 @@ export DMS_ECO_CAP_MARGIN    = 10
 export DMS_ECO_SETUP_MARGIN  = 0.05
 export DMS_ECO_HOLD_MARGIN   = 0.02
 
-# Clock window above the median arrival of clk (ns), and the re-check of
-# slew and capacitance after the ECO's route
+# Clock window above the median arrival of clk (ns), and the rounds of the
+# re-check of slew, capacitance, hold and setup after the ECO's route
 export DMS_ECO_CLOCK_WINDOW  = 0.3
-export DMS_ECO_CHECK_ROUNDS  = 2
+export DMS_ECO_CHECK_ROUNDS  = 3
 export DMS_ECO_DRIVE_BUFFER  = sg13g2_buf_8
 
 # Nets on failing paths above this capacitance (pF) get a drive buffer

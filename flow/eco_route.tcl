@@ -212,7 +212,7 @@ extract_corners after
 report_state "after routing"
 
 # ----------------------------------------------------------------------------
-# Electrical re-check
+# Electrical and timing re-check
 # ----------------------------------------------------------------------------
 
 # repair_design times the nets that it touches on its own estimate, and on
@@ -237,8 +237,9 @@ proc electrical_violators {} {
 for {set round 1} {$round <= $::env(DMS_ECO_CHECK_ROUNDS)} {incr round} {
   set violators [electrical_violators]
   set hold      [worst_slack -min]
-  puts "ECO electrical check $round: [llength $violators] pins over the limits, hold slack $hold ns"
-  if {![llength $violators] && $hold >= 0.0} break
+  set setup     [worst_slack -max]
+  puts "ECO electrical check $round: [llength $violators] pins over the limits, hold slack $hold ns, setup slack $setup ns"
+  if {![llength $violators] && $hold >= 0.0 && $setup >= 0.0} break
 
   lassign [lock_cells] before locked
   global_route -start_incremental
@@ -248,7 +249,14 @@ for {set round 1} {$round <= $::env(DMS_ECO_CHECK_ROUNDS)} {incr round} {
     lappend nets [get_full_name [get_nets -of_objects [get_pins $name]]]
   }
   puts "ECO electrical check $round: [drive_nets [lsort -unique $nets]] nets given a drive buffer"
-  if {$hold < 0.0} {
+
+  # Setup left by the route: the long nets of the failing paths first, then
+  # sizing. Run R16 ended its route at -0.071 ns on one endpoint.
+  if {$setup < 0.0} {
+    puts "ECO setup check $round: [drive_nets [failing_long_nets $::env(DMS_ECO_DRIVE_CAP)]] long nets given a drive buffer"
+    repair_timing -setup -skip_buffering -setup_margin $::env(DMS_ECO_SETUP_MARGIN) -repair_tns 100
+  }
+  if {$hold < 0.0 || $setup < 0.0} {
     repair_timing -hold -hold_margin $::env(DMS_ECO_HOLD_MARGIN) -max_buffer_percent 2
   }
 
@@ -259,7 +267,8 @@ for {set round 1} {$round <= $::env(DMS_ECO_CHECK_ROUNDS)} {incr round} {
 
 set violators [electrical_violators]
 set hold      [worst_slack -min]
-puts "ECO electrical result: [llength $violators] pins over the limits, hold slack $hold ns"
-if {[llength $violators] || $hold < 0.0} {
-  utl::warn FLW 951 "the ECO ends with [llength $violators] pins over the slew or capacitance limit ($violators) and $hold ns of hold slack"
+set setup     [worst_slack -max]
+puts "ECO electrical result: [llength $violators] pins over the limits, hold slack $hold ns, setup slack $setup ns"
+if {[llength $violators] || $hold < 0.0 || $setup < 0.0} {
+  utl::warn FLW 951 "the ECO ends with [llength $violators] pins over the slew or capacitance limit ($violators), $hold ns of hold slack and $setup ns of setup slack"
 }
