@@ -108,7 +108,7 @@ def check_settings():
           ENV.get("MIN_ROUTING_LAYER") in ("Metal1", "Metal2") and ENV.get("MAX_ROUTING_LAYER") == "Metal5",
           f"{ENV.get('MIN_ROUTING_LAYER')}-{ENV.get('MAX_ROUTING_LAYER')}")
     check("corners slow and fast", ENV.get("CORNERS", "").split() == ["slow", "fast"], ENV.get("CORNERS", ""))
-    check("placement not timing driven", ENV.get("GPL_TIMING_DRIVEN") == "0", f"GPL_TIMING_DRIVEN={ENV.get('GPL_TIMING_DRIVEN')}")
+    check("placement timing driven", ENV.get("GPL_TIMING_DRIVEN") == "1", f"GPL_TIMING_DRIVEN={ENV.get('GPL_TIMING_DRIVEN')}")
     cts_args = ENV.get("CTS_ARGS", "").split()
     cluster = flag_value(cts_args, "-sink_clustering_size")
     distance = flag_value(cts_args, "-distance_between_buffers")
@@ -358,7 +358,9 @@ def driver(net):
 
 def source_port(net, through):
     """The input port behind a net, through cells whose input pin is in 'through'."""
-    for _ in range(64):
+    # Timing-driven placement strings the scan enable through up to 66
+    # buffers on its way to the far SRAM fences (run R16)
+    for _ in range(256):
         if net is None:
             return None
         ports = [b.getName() for b in net.getBTerms() if b.getIoType() == "INPUT"]
