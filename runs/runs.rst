@@ -31,10 +31,13 @@ R11     dc70d67   clock tree      --         --         --         --          -
 R12     c647dbc   clock tree      --         --         --         --          --     --
 R13     55a1338   global route    --         --         --         --          --     --
 R14     fe08e8c   sign-off        -0.571     -0.943     +0.021     0           0      919,044
+R16     3f16cfc   sign-off        -0.071     -0.071     +0.020     0           0      919,122
 R17     0989b10   placement       --         --         --         --          --     --
 ======  ========  ==============  =========  =========  =========  ==========  =====  =============
 
 R09 is a study of R08's routed layout, and its figures are those of the
 fitted placement estimate on it. R10 to R12 were trials stopped after the
-clock tree, and R13 was stopped at global routing, so their timing figures
-are left out, and R12 and R13 gave no final area.
+clock tree, R13 was stopped at global routing and R17 in global placement,
+so their timing figures are left out, and R12, R13 and R17 gave no final
+area. R15 and R18 are runs of the highlight-recovery revision, in the
+table below.
