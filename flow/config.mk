@@ -97,7 +97,7 @@ export DONT_USE_CELLS += sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 \
 # Yosys's ABC takes its wire-load model from the mapped area. The base maps
 # to 316,723 um2, inside the 50k band that ends at 317,520 um2. The revision
 # fell into the 100k band in the same die, and ABC buffered every net about
-# three times (100,607 instances, run R15). Its synthesis reads a copy of
+# three times (100,607 instances, run HR15). Its synthesis reads a copy of
 # the slow library in which that band takes the 50k model, the base's.
 ifeq ($(FLOW_VARIANT),hr)
 SYNTH_STDCELL := $(SRAM_VIEWS)/sg13g2_stdcell_slow_1p08V_125C.lib

@@ -39,5 +39,18 @@ R09 is a study of R08's routed layout, and its figures are those of the
 fitted placement estimate on it. R10 to R12 were trials stopped after the
 clock tree, R13 was stopped at global routing and R17 in global placement,
 so their timing figures are left out, and R12, R13 and R17 gave no final
-area. R15 and R18 are runs of the highlight-recovery revision, in the
-table below.
+area.
+
+The runs of the highlight-recovery revision are named HR and numbered in
+the same sequence. The table gives them on the same terms.
+
+======  ========  ==============  =========  =========  =========  ==========  =====  =============
+Run     Commit    Stage reached   WNS (ns)   TNS (ns)   Hold (ns)  Overflow    DRC    Std area (um2)
+======  ========  ==============  =========  =========  =========  ==========  =====  =============
+HR15    30015be   clock tree      --         --         --         --          --     --
+HR16    132ade5   clock tree      --         --         --         --          --     --
+======  ========  ==============  =========  =========  =========  ==========  =====  =============
+
+HR15 synthesized to 100,607 instances and was stopped in the tree stage,
+and HR16 stopped at the start of the tree stage (records
+``hr15_wire_load.rst`` and ``hr16_clock_net_names.rst``).
