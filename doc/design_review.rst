@@ -85,17 +85,17 @@ that covers it. A bench run is named by its plusarg (``+test=NAME``).
      - Wide data is reduced in the spine; narrow arithmetic, delay registers
        and pixel ports go to the channels under regions at 65% or less.
      - Floorplan check in CI (fences at 0.48 after placement) and
-       ``checks/density`` after routing, which reads 0.829 in west channel
-       2 and five channels over 65% (run R07, open)
+       ``checks/density`` after routing, which reads 0.697 in west channel
+       2 and four channels over 65% (run R16, open)
    * - DR-8
      - ``clk`` and ``axil_clk`` share no tree path, so 5% OCV on both
        insertions adds about 0.25 ns to every crossing.
      - Minor
      - The shadow and status registers sit beside the register file, with
        the ``axil_clk`` arrival target, and the hold padding is budgeted.
-     - ``checks/clock_tree`` (``axil_clk`` mean 0.125 ns before the
-       ``clk`` mean on the project's trunk, run R07) and sign-off hold at
-       every corner (met, run R07)
+     - ``checks/clock_tree`` (``axil_clk`` mean 0.038 ns before the
+       ``clk`` mean on the project's trunk, run R16) and sign-off hold at
+       every corner (met, run R16)
    * - R-1
      - The synchronous reset of the cross-domain registers came from the
        asynchronous synchronizer output, so it fell at any point of the

@@ -838,12 +838,20 @@ branches up and down the spine alike, so that the top and bottom arms start
 at the same delay, and out along each of the three channel rows to the
 outer SRAM edges. The trunk nets are routed on Metal4 and Metal5 at double
 width and spacing. A tap buffer beside each trunk junction drives the
-register and SRAM clock pins nearest to it through a tree of at most eight
-sinks a buffer, the fanout limit of the cell library. Each clock gate hangs
-on the nearest junction that has room, the gates with the widest trees
-first. Once the trees are built, the inputs of the early branches are
-padded with delay cells until every branch arrives within 0.15 ns of the
-latest one at the slow corner.
+register clock pins nearest to it through a tree of ``sg13g2_buf_4`` and
+``sg13g2_buf_8`` cells with at most eight sinks a buffer, the fanout limit of
+the cell library. Each clock gate hangs on the nearest junction that has
+room, the gates with the widest trees first, and so does each SRAM clock
+pin. Once the trees are built, the inputs of the early branches are padded
+with delay cells until every register arrives within 0.15 ns of the latest
+one at the slow corner, and the SRAM clock pins 0.15 ns ahead of the middle
+of that window. The SRAM read path gains that time, and the SRAM data inputs
+need that much less hold padding.
+
+On the routed block the ECO balances the tree again on the extracted
+arrivals: it takes padding out above branches that arrive more than 0.15 ns
+after the median register and pads branches that arrive more than 0.15 ns
+before it.
 
 ``axil_clk`` takes a trunk of the same cells and wire that runs 40 um beside
 the core trunk to the middle row and back, so its delay follows the core

@@ -11,79 +11,105 @@ Registers sit behind AXI4-Lite.
 
 ![Routed block](runs/layout.png)
 
-The picture is the routed block of run R08: the west column of five SRAMs
-holds the raw lines B1 to B5, the east column B6 and the white lines W1 to
-W4, and the logic fills the spine and the channels between them.
+The picture is the routed base block of run R16: the west column of five
+SRAMs holds the raw lines B1 to B5, the east column B6 and the white lines
+W1 to W4, and the logic fills the spine and the channels between them.
+
+A second revision, `rgbw_demosaic_hr`, adds highlight recovery in the same
+outline and pins: above a programmable knee each reconstructed channel is
+blended toward the plain same-colour average of its window, and a per-frame
+counter reports clipped pixels. It is built from the frozen base sources and
+the change set in `eco/hr` (`make REVISION=hr ...`), and both revisions are
+delivered.
 
 ## Targets
 
-The table gives every target against the latest measured result and the run
-that measured it. R08 is the latest routed layout with a full sign-off run
-(`make signoff`, both modes). Nothing is signed off yet: R08 misses setup,
-electrical and clock items, which stand in `signoff/pending`, and the
-project's clock and density checks.
+The table gives every target against the latest measured result of each
+revision and the run that measured it: R16 for the base (`make signoff`,
+both modes) and HR18 for the revision. Neither revision is signed off. The
+misses stand in `signoff/pending` with their figures.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Base | Revision |
 |---|---|---|---|
-| Core clock, slow corner, `func` | 8.47 ns, WNS >= 0 | -0.507 ns on 44 endpoints | R08 |
-| Register clock | 16.94 ns, `clk` / 2 | timed with the core clock, in the same figure | R08 |
-| Scan shift | 40 ns | setup met in `shift` at both corners (+21.7 ns) | R08 |
-| Hold, every corner | >= 0 with 0.05 ns uncertainty | met, +0.006 ns at the fast corner | R08 |
-| Port budgets | in 3.4 ns, out 4.2 ns, AXI4-Lite 7.6 ns | sign-off `sdc`, `constrained` and `exceptions` pass | R08 |
-| Slew, capacitance | library limits | 2 pins over in slew, 7 in capacitance | R08 |
-| Clock insertion | <= 3.0 ns | 3.005 ns (`checks/clock_tree.tcl`, sign-off SPEF) | R08 |
-| Clock skew | <= 0.6 ns | 0.595 ns; `axil_clk` mean 0.125 ns before the `clk` mean | R08 |
-| Clock-pin slew | <= 150 ps at typical | 250.9 ps on 5 of 6435 pins | R08 |
-| Outline | 3:2 from 50% utilization, fixed at RTL freeze | 2222.40 x 1481.76 um die, utilization 0.498 | R04 |
-| Pins, layers, macro orientation | requirements' edges, Metal1 to Metal5 | floorplan check passes | R08 |
-| Region density | <= 65% after repair | 0.829 in west channel 2 after routing, five channels over | R08 |
-| Static IR drop | <= 3% on VDD and VSS | 0.15% (1.85 mV), fed at the chip's TopMetal2 strap points | R08 |
-| Power | -- | 125.8 mW on the sustained workload, 51.3 mW of it in the clock | R08 |
-| Throughput | >= 1.0 pixel per cycle | 1.000 (`bench_pixels_per_cycle`) | bench |
-| Latency | <= 4 lines + 40 cycles | 4 lines + 31 cycles (`bench_latency_over_four_lines`) | bench |
-| Size | about 30,000 cells, ceiling 60,000 | 35,158 cells at `WINDOW_COLS` = 5 | R01 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.7% lines, 98.1% branches; 29 of 30 and 19 of 20 | R08 |
-| Routing, DRC, LVS, antennas | clean | pass | R08 |
-| Gate simulation, equivalence to RTL | pass | pass | R08 |
-| Scan flush, four-state | pass | 8 chains flushed, no unknown control output | R08 |
+| Core clock, slow corner, `func` | 8.47 ns, WNS >= 0 | -0.071 ns on 1 endpoint (R16) | @@HR_SETUP@@ |
+| Register clock | 16.94 ns, `clk` / 2 | timed with the core clock (R16) | timed with the core clock |
+| Scan shift | 40 ns | met in `shift` at every corner (R16) | @@HR_SHIFT@@ |
+| Hold, every corner | >= 0 with 0.05 ns uncertainty | met, +0.020 ns at fast (R16) | @@HR_HOLD@@ |
+| Port budgets | in 3.4 ns, out 4.2 ns, AXI4-Lite 7.6 ns | sign-off `sdc`, `constrained`, `exceptions` pass (R16) | @@HR_PORTS@@ |
+| Slew, capacitance | library limits | 1 pin 0.6 fF over in capacitance (R16) | @@HR_ELEC@@ |
+| Clock insertion | <= 3.0 ns | 3.030 ns (`checks/clock_tree.tcl`, R16) | @@HR_INS@@ |
+| Clock skew | <= 0.6 ns | 0.443 ns; `axil_clk` mean 0.038 ns before the `clk` mean (R16) | @@HR_SKEW@@ |
+| Clock-pin slew | <= 150 ps at typical | pass (R16) | @@HR_CSLEW@@ |
+| Outline | 3:2 from 50% at RTL freeze | 2222.40 x 1481.76 um, 3,293,063 um2, utilization 49.78% (R04) | same die and pins (`[frozen]`); utilization 57.03% |
+| Pins, layers, macros | requirements' edges, Metal1 to Metal5 | floorplan check passes (R16, CI) | @@HR_FLOORPLAN@@ |
+| Region density | <= 65% after repair | 0.697 in west channel 2, four channels over (R16) | @@HR_DENSITY@@ |
+| Static IR drop | <= 3% on VDD and VSS | 0.14% VDD, 0.10% VSS (R16) | @@HR_IR@@ |
+| Power | -- | 102.3 mW on the sustained workload, 27.2 mW in the clock (R16) | @@HR_POWER@@ |
+| Throughput | >= 1.0 pixel per cycle | 1.000 (bench) | 1.000 (bench) |
+| Latency | <= 4 lines + 40 cycles | 4 lines + 31 cycles (bench) | 4 lines + 31 cycles (bench) |
+| Size | about 30,000 cells (32,400 for the revision), ceiling 60,000 and 64,800 | 40,807 cells, buffers and ties aside (R16) | @@HR_CELLS@@ |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% lines, 98.1% branches; 28 of 30 and 19 of 20 | @@HR_COV@@ |
+| Routing, DRC, LVS, antennas | clean | pass (R16) | @@HR_DECKS@@ |
+| Gate simulation, equivalence | pass | pass (R16) | @@HR_EQUIV@@ |
+| Scan flush, four-state | pass | 8 chains flushed, no unknown control output (R16) | @@HR_SCAN@@ |
 
 ## State
 
-The figures come from run R08, built on commit `07c96d1` (from the R07
-build folder, whose stages up to the clock tree it shares), and from the
-bench and CI runs on the current commit.
+The base figures come from run R16, built on commit `3f16cfc` (from R14's
+build folder, whose stages up to placement it shares by their content
+stamps), the revision's from run HR18 on commit `3d19cfb`, and the bench and
+CI figures from the current commit. Later commits changed only the
+documents, the records, the floorplan check and the ECO's re-check (which
+R19 runs).
 
-RTL freeze: the RTL is frozen at commit `260d5de`. The synthesized
+RTL freeze: the base RTL is frozen at commit `260d5de`. Its synthesized
 standard-cell area with scan flip-flops is 764,042 um2, and 50% utilization
-at 3:2 gives a die of 2222.40 x 1481.76 um (3,293,044 um2), with a core of
-2182.08 x 1436.40 um inside a 20 um ring. The flow fixes that die.
-A later RTL change needs a reason from a report, a review or a failing test.
-The reports since have called for none: the reciprocal stage that missed
-setup after the tree was held by a chain of repair buffers (run R05).
+at 3:2 gives a die of 2222.40 x 1481.76 um (3,293,063 um2), with a core of
+2182.08 x 1436.40 um inside a 20 um ring. The flow fixes that die for both
+revisions. No report since has called for a change of the base RTL.
 
-Closed: the specification and interface description, the reference model,
-the full RTL, the self-checking bench with twelve runs that all pass on the
-RTL and on both netlists, coverage and mutants, the constraints of both
-modes, the floorplan, pins, scan chains and power grid, the project's clock
-trunk with `axil_clk` balanced to the core tree, a routed layout of the
-frozen RTL with GDS that passes DRC, LVS, routing, antennas, gate
+Closed for the base: the specification, interface, integration notes and
+design review; the reference model and the self-checking bench with twelve
+runs that pass on the RTL and both netlists, coverage and mutants; the
+constraints of both modes; the floorplan, pins, scan chains, power grid and
+the project's clock trunk; the routed layout with GDS, which passes DRC,
+LVS, routing, antennas, slew at every corner, hold, clock-pin slew, gate
 simulation, equivalence, IR drop, power, the scan flush and the four-state
-check, and the hand-off views (`make handoff`).
+check; and the hand-off views (`make handoff`).
 
-Open (each in `signoff/pending`): setup by 0.507 ns and a few slew and
-capacitance misses after the ECO; clock insertion 5 ps over and clock-pin
-slew on five pins;
-channel density after routing; the run record `runs/signoff.csv`. The cell
-count is above the planned 30,000 (R01), and 0.76 mm2 of cells make the
-outline larger than the plan's estimate.
+Open for the base (each in `signoff/pending`): setup by 0.071 ns on one
+endpoint; one capacitance pin 0.6 fF over its limit; clock insertion 3.030 ns
+against 3.0 ns; four channels over the 65% density budget; and the run
+record `runs/signoff.csv`, which only a passing run writes.
 
-Known weaknesses: three mutants survive (the SRAM read enable during a
-write, the reset of one W buffer's group position, and the preload term of
-one east-edge flag), and no bench run can see them; the four-state check
-simulates the RTL as Yosys elaborates it, because Icarus cannot elaborate
-part-selects of indexed packed arrays; the ECO's parasitics are the flow's
-extraction scaled by 1.11 and 0.89, an estimate of sign-off's; `make
-signoff` fails while any of these misses stands.
+The revision: @@HR_STATE@@
+
+Surviving mutants: three mutants of the base survive, and none can change a
+port value while `m_axis_tvalid` is high. The interface leaves `m_axis_tdata`
+undefined while `m_axis_tvalid` is low, and only there do they show.
+- `rtl/frame_control.sv:416`, `!preload_q` stuck at 1: the term acts only
+  when a frame is exactly 23 pixels narrower than the one before, at the end
+  of its line 0, and then changes one column of the ratio windows for the
+  centres -10 to -6 of line 1, which leave the window before the first valid
+  centre.
+- `rtl/sram_512x64.sv:20`, the read enable during a write of W2: a write
+  then also drives the SRAM output, but every capture at own column 5k+4
+  follows a read at 5k+2 with no access between, and the one capture of a
+  line without such a read (column -6, after a preload or reset) feeds only
+  centres below column 0.
+- `rtl/line_buffer.sv:52`, the group position of W4 never reset: after a
+  reset the position is restored at the first preload, at the end of line 0,
+  so W4 is out of step only in line 0 and in its reads in line 1, both of
+  invalid rows, and line 1 rewrites every word that holds a real column.
+
+Known weaknesses: the four-state check simulates the RTL as Yosys
+elaborates it, because Icarus cannot elaborate part-selects of indexed
+packed arrays; timing-driven placement strings the scan enable through up
+to 66 buffers; the routed block before the ECO still reads about 2.4 ns
+worse than the estimate after the tree (R14), because the longest nets are
+routed well beyond their Steiner length, and the ECO closes that gap; the
+lock check is N/A in clean clones outside the project's workspace; `make
+signoff` fails while any of the misses above stands.
 
 ## Layout of the repository
 
@@ -93,10 +119,11 @@ signoff` fails while any of these misses stands.
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `model/` | Bit-accurate reference model and the generator of the bench cases |
 | `tb/` | Self-checking top-level testbench |
-| `tests/cases/` | Generated stimulus and expected output of the twelve bench runs |
+| `tests/cases/` | Generated stimulus and expected output of the bench runs of both revisions |
+| `eco/hr/` | Change set of the highlight-recovery revision: RTL and bench patches, source and bench lists |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
 | `flow/` | OpenROAD-flow-scripts settings, the project's hooks, the ECO stage and the hand-off views |
-| `signoff/` | Sign-off configuration and the specification's limits |
+| `signoff/` | Sign-off configurations of both revisions, the specification's limits and the pending list |
 | `runs/` | Run table and run records |
 
 ## Tools
@@ -108,15 +135,17 @@ Verilator, Python 3 with numpy and pytest, and the IHP SG13G2 kit under
 
 ## Commands
 
-The test command is `make ci`: the model's checks, `signoff run --only
-lock,design,bench,mutants,coverage`, the flow through global placement, the
-floorplan and scan check on the placed database, and `signoff run --early` on
-it. `make place` runs the flow to placement alone, and `make test` the model
+The test command is `make ci`: for each revision, the model's checks,
+`signoff run --only lock,design,bench,mutants,coverage`, the flow through
+global placement, the floorplan and scan check on the placed database, and
+`signoff run --early` on it, and the four-state check of the base. `make place` runs the flow to placement alone, and `make test` the model
 and bench checks alone. `make signoff` rebuilds the layout to GDS, runs the
 sign-off command in both modes and then the project's own checks
-(`make own-checks`); it takes about two and a half hours and runs outside
-CI. Flow stages are redone when the content of their inputs changes
+(`make own-checks`); it takes about two hours and runs outside CI. Every
+target takes `REVISION=hr` for the revision, for example `make REVISION=hr
+signoff`. Flow stages are redone when the content of their inputs changes
 (`flow/stages.py`), so a change to a late hook reruns the flow from that
 stage. `make finish handoff` writes the hand-off views (GDS, LEF, Liberty
 at three corners, netlist, SPEF, SDC by mode and the pin order) into
-`build/handoff`.
+`build/handoff`, and `make REVISION=hr finish handoff` those of the revision
+into `build/handoff/rgbw_demosaic_hr`.
