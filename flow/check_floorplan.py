@@ -20,7 +20,8 @@ RESULTS = ENV["RESULTS_DIR"]
 PLACED = ENV.get("DMS_CHECK_ODB", os.path.join(RESULTS, "3_place.odb"))
 SYNTH = os.path.join(RESULTS, "1_synth.odb")
 
-UTILIZATION = float(ENV["DMS_UTILIZATION"])
+# A revision's own planned utilization, where its plan differs from the base's
+UTILIZATION = float(ENV.get("DMS_PLANNED_UTILIZATION") or ENV["DMS_UTILIZATION"])
 ASPECT = float(ENV["DMS_ASPECT"])
 HALO_SPINE = float(ENV["DMS_HALO_SPINE"])
 HALO_PIN_EDGE = float(ENV["DMS_HALO_PIN_EDGE"])

@@ -107,6 +107,11 @@ $(SYNTH_STDCELL): $(SRAM_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 	mkdir -p $(SRAM_VIEWS)
 	sed -e 's/wire_load_from_area (317520, 635040, 100k)/wire_load_from_area (317520, 635040, 50k)/' $< > $@
 	grep -q 'wire_load_from_area (317520, 635040, 50k)' $@
+
+# The revision's plan puts its netlist at about 57.8% of the base's free
+# area (specification 8.10), against the customer's 54%, which stays open.
+# The floorplan check holds the placed revision to its plan.
+export DMS_PLANNED_UTILIZATION = 0.578
 endif
 
 # ----------------------------------------------------------------------------

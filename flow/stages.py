@@ -96,7 +96,7 @@ def stage_hashes(description):
                 digest.update(os.path.relpath(path, PROJECT).encode())
                 digest.update(open(path, "rb").read())
         # The base's own synthesis does not read the revision's settings
-        if name == "synth" and os.path.basename(description) != "design.json":
+        if name == "synth" and os.path.normpath(description) != "design.json":
             wanted = wanted + ["Revision synthesis"]
         for title in wanted:
             if title not in sections:

@@ -1513,11 +1513,34 @@ def run_counter():
     sent = send(run.next_access + 10, 6)
     run.read(CLIP_COUNT, at=sent.next_start, value=counts[-1], mask=0xFFFFFFFF)
     run.read(FRAME_COUNT, value=3, mask=0xFFFF)
+
+    # A lone pixel in the drain of rows 1 and 3, one and two clk edges after
+    # the handshake of a clear of OVERRUN: the bit stays set each time, and
+    # a plain clear then takes it. The revision's bench has no tlast run,
+    # which covers the clear bits in the base.
+    picture = image(4)
+    lines = frame_lines(picture)
+    for row in (1, 3):
+        lines[row] = lines[row] + [None] * (9 + row // 3) + [Beat(0x5A5)]
+    start = run.next_access + 10
+    start += start % 2
+    sent = run.send_lines(start, lines)
+    for row in (1, 3):
+        stray = sent.line_first[row] + 16 + 9 + row // 3
+        lead = 1 if stray % 2 else 2
+        run.write(STATUS, 1 << OVERRUN, at=stray - lead)
+        run.read(STATUS, at=stray + 20, value=1 << OVERRUN | 1 << BUSY, mask=0x10F)
+        if row == 1:
+            run.write(STATUS, 1 << OVERRUN)
+            run.read(STATUS, value=1 << BUSY, mask=0x10F)
+    run.read(STATUS, at=sent.next_start, value=1 << OVERRUN, mask=0x10F)
+    run.write(STATUS, 1 << OVERRUN)
+    run.read(STATUS, value=0, mask=0x10F)
     run.finish(run.next_access + END_MARGIN)
 
     frames = run.frames()
     assert [frame.start for frame in frames if frame.cut is not None] == [cut.start]
-    assert [frame.config.highlight_enable for frame in frames] == [1] * 14 + [0] + [1] * 7
+    assert [frame.config.highlight_enable for frame in frames] == [1] * 14 + [0] + [1] * 8
     for frame in frames:
         if frame.cut is None:
             assert frame.last_beat == predicted_last_beat(Sent(frame.row_first, None), frame.config)
