@@ -33,6 +33,7 @@ R13     55a1338   global route    --         --         --         --          -
 R14     fe08e8c   sign-off        -0.571     -0.943     +0.021     0           0      919,044
 R16     3f16cfc   sign-off        -0.071     -0.071     +0.020     0           0      919,122
 R17     0989b10   placement       --         --         --         --          --     --
+R19     e9175f7   detailed route  --         --         --         0           --     --
 ======  ========  ==============  =========  =========  =========  ==========  =====  =============
 
 R09 is a study of R08's routed layout, and its figures are those of the
@@ -49,8 +50,12 @@ Run     Commit    Stage reached   WNS (ns)   TNS (ns)   Hold (ns)  Overflow    D
 ======  ========  ==============  =========  =========  =========  ==========  =====  =============
 HR15    30015be   clock tree      --         --         --         --          --     --
 HR16    132ade5   clock tree      --         --         --         --          --     --
+HR18    3d19cfb   detailed route  -0.600     -1.11      --         0           --     --
 ======  ========  ==============  =========  =========  =========  ==========  =====  =============
 
 HR15 synthesized to 100,607 instances and was stopped in the tree stage,
-and HR16 stopped at the start of the tree stage (records
-``hr15_wire_load.rst`` and ``hr16_clock_net_names.rst``).
+HR16 stopped at the start of the tree stage, and HR18 stopped in the ECO's
+incremental route, with the figures of its ECO estimate before that route
+(records ``hr15_wire_load.rst``, ``hr16_clock_net_names.rst`` and
+``hr18_first_layout.rst``). R19 stopped in the same call in its third
+round.
