@@ -26,41 +26,43 @@ delivered.
 
 The table gives every target against the latest measured result of each
 revision and the run that measured it: R16 for the base (`make signoff`,
-both modes) and HR18 for the revision. Neither revision is signed off. The
-misses stand in `signoff/pending` with their figures.
+both modes) and HR18 for the revision, whose layout stopped in its ECO.
+Neither revision is signed off. The misses stand in `signoff/pending` with
+their figures.
 
 | Target | Limit | Base | Revision |
 |---|---|---|---|
-| Core clock, slow corner, `func` | 8.47 ns, WNS >= 0 | -0.071 ns on 1 endpoint (R16) | @@HR_SETUP@@ |
+| Core clock, slow corner, `func` | 8.47 ns, WNS >= 0 | -0.071 ns on 1 endpoint (R16) | not timed on an extracted layout; -0.600 ns on the ECO's estimate before it stopped (HR18) |
 | Register clock | 16.94 ns, `clk` / 2 | timed with the core clock (R16) | timed with the core clock |
-| Scan shift | 40 ns | met in `shift` at every corner (R16) | @@HR_SHIFT@@ |
-| Hold, every corner | >= 0 with 0.05 ns uncertainty | met, +0.020 ns at fast (R16) | @@HR_HOLD@@ |
-| Port budgets | in 3.4 ns, out 4.2 ns, AXI4-Lite 7.6 ns | sign-off `sdc`, `constrained`, `exceptions` pass (R16) | @@HR_PORTS@@ |
-| Slew, capacitance | library limits | 1 pin 0.6 fF over in capacitance (R16) | @@HR_ELEC@@ |
-| Clock insertion | <= 3.0 ns | 3.030 ns (`checks/clock_tree.tcl`, R16) | @@HR_INS@@ |
-| Clock skew | <= 0.6 ns | 0.443 ns; `axil_clk` mean 0.038 ns before the `clk` mean (R16) | @@HR_SKEW@@ |
-| Clock-pin slew | <= 150 ps at typical | pass (R16) | @@HR_CSLEW@@ |
+| Scan shift | 40 ns | met in `shift` at every corner (R16) | met at placement (CI place check) |
+| Hold, every corner | >= 0 with 0.05 ns uncertainty | met, +0.020 ns at fast (R16) | not timed on an extracted layout |
+| Port budgets | in 3.4 ns, out 4.2 ns, AXI4-Lite 7.6 ns | sign-off `sdc`, `constrained`, `exceptions` pass (R16) | `sdc`, `constrained`, `exceptions` pass at placement (`--early`, CI) |
+| Slew, capacitance | library limits | 1 pin 0.6 fF over in capacitance (R16) | not measured on a routed layout |
+| Clock insertion | <= 3.0 ns | 3.030 ns (`checks/clock_tree.tcl`, R16) | 2.754 ns latest on the estimate after the tree (HR18); routed not measured |
+| Clock skew | <= 0.6 ns | 0.443 ns; `axil_clk` mean 0.038 ns before the `clk` mean (R16) | 0.298 ns on the estimate after the tree (HR18) |
+| Clock-pin slew | <= 150 ps at typical | pass (R16) | not measured |
 | Outline | 3:2 from 50% at RTL freeze | 2222.40 x 1481.76 um, 3,293,063 um2, utilization 49.78% (R04) | same die and pins (`[frozen]`); utilization 57.03% |
-| Pins, layers, macros | requirements' edges, Metal1 to Metal5 | floorplan check passes (R16, CI) | @@HR_FLOORPLAN@@ |
-| Region density | <= 65% after repair | 0.697 in west channel 2, four channels over (R16) | @@HR_DENSITY@@ |
-| Static IR drop | <= 3% on VDD and VSS | 0.14% VDD, 0.10% VSS (R16) | @@HR_IR@@ |
-| Power | -- | 102.3 mW on the sustained workload, 27.2 mW in the clock (R16) | @@HR_POWER@@ |
+| Pins, layers, macros | requirements' edges, Metal1 to Metal5 | floorplan check passes (R16, CI) | floorplan and scan check passes at placement (HR18, CI) |
+| Region density | <= 65% after repair | 0.697 in west channel 2, four channels over (R16) | spine 0.63 already at placement (HR18); routed not measured |
+| Static IR drop | <= 3% on VDD and VSS | 0.14% VDD, 0.10% VSS (R16) | not measured |
+| Power | -- | 102.3 mW on the sustained workload, 27.2 mW in the clock (R16) | not measured |
 | Throughput | >= 1.0 pixel per cycle | 1.000 (bench) | 1.000 (bench) |
 | Latency | <= 4 lines + 40 cycles | 4 lines + 31 cycles (bench) | 4 lines + 31 cycles (bench) |
-| Size | about 30,000 cells (32,400 for the revision), ceiling 60,000 and 64,800 | 40,807 cells, buffers and ties aside (R16) | @@HR_CELLS@@ |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% lines, 98.1% branches; 28 of 30 and 19 of 20 | @@HR_COV@@ |
-| Routing, DRC, LVS, antennas | clean | pass (R16) | @@HR_DECKS@@ |
-| Gate simulation, equivalence | pass | pass (R16) | @@HR_EQUIV@@ |
-| Scan flush, four-state | pass | 8 chains flushed, no unknown control output (R16) | @@HR_SCAN@@ |
+| Size | about 30,000 cells (32,400 for the revision), ceiling 60,000 and 64,800 | 40,807 cells, buffers and ties aside (R16) | 60,670 instances after synthesis with buffers (HR18) |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% lines, 98.1% branches; 28 of 30 and 19 of 20 | 98.3% lines, 96.5% branches; 28 of 30 and 19 of 20 |
+| Routing, DRC, LVS, antennas | clean | pass (R16) | not run |
+| Gate simulation, equivalence | pass | pass (R16) | not run |
+| Scan flush, four-state | pass | 8 chains flushed, no unknown control output (R16) | not run on a routed netlist |
 
 ## State
 
 The base figures come from run R16, built on commit `3f16cfc` (from R14's
 build folder, whose stages up to placement it shares by their content
-stamps), the revision's from run HR18 on commit `3d19cfb`, and the bench and
-CI figures from the current commit. Later commits changed only the
-documents, the records, the floorplan check and the ECO's re-check (which
-R19 runs).
+stamps), the revision's from run HR18 on commit `3d19cfb`, and the bench,
+coverage, mutant and CI figures from the current commit. Since R16 the base's
+flow changed only in the ECO's re-check, which also repairs setup (R19
+reached -0.003 ns with it on the ECO's extraction before the router
+stopped), and in the floorplan check.
 
 RTL freeze: the base RTL is frozen at commit `260d5de`. Its synthesized
 standard-cell area with scan flip-flops is 764,042 um2, and 50% utilization
@@ -80,9 +82,25 @@ check; and the hand-off views (`make handoff`).
 Open for the base (each in `signoff/pending`): setup by 0.071 ns on one
 endpoint; one capacitance pin 0.6 fF over its limit; clock insertion 3.030 ns
 against 3.0 ns; four channels over the 65% density budget; and the run
-record `runs/signoff.csv`, which only a passing run writes.
+record `runs/signoff.csv`, which only a passing run writes. `signoff run
+--release` on R16's layout printed `SIGNOFF FAIL rgbw_demosaic (not signed
+off): 25 passed; failed: slack, clocks, electrical, record`; its clocks item
+failed only on a pending row that no longer held in that checkout. `make
+handoff` built and checked the base's views from R16 (59 checks passed).
 
-The revision: @@HR_STATE@@
+The revision: the specification (section 8), the interface registers, the
+design review of the revision (HR-1 to HR-7), the model, twelve generated
+bench runs, the RTL as a change set on the frozen base, its bench, coverage
+and mutants, the build and checks of both revisions from one checkout, and
+the sign-off configuration with the base's outline, pins and pin order
+frozen are in place, and CI runs the revision through placement. The
+revision adds 15% of standard-cell area, not the 8% of the requirement, and
+reads 57.03% of the base's free core, not 54% (review case HR-1, open). Its
+first layout (HR18) routed without violations, and the ECO's incremental
+route then stopped with a fault of the router; a layout without the ECO
+(HR20) was not finished by this commit. It is not signed off: the routed
+layout, its timing on extraction, density, the decks, the views and the
+release run are open.
 
 Surviving mutants: three mutants of the base survive, and none can change a
 port value while `m_axis_tvalid` is high. The interface leaves `m_axis_tdata`
