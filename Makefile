@@ -35,6 +35,7 @@ else ifeq ($(REVISION),hr)
   HANDOFF_DIR  ?= build/handoff/rgbw_demosaic_hr
   HANDOFF_WORK ?= $(WORK_HOME)/handoff_hr
   SOURCES      := hr-sources
+  FROZEN_START ?= $(WORK_HOME)/results/ihp-sg13g2/rgbw_demosaic/base/6_final.odb
 else
   $(error REVISION is base or hr, not '$(REVISION)')
 endif
