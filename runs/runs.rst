@@ -51,6 +51,7 @@ Run     Commit    Stage reached   WNS (ns)   TNS (ns)   Hold (ns)  Overflow    D
 HR15    30015be   clock tree      --         --         --         --          --     --
 HR16    132ade5   clock tree      --         --         --         --          --     --
 HR18    3d19cfb   detailed route  -0.600     -1.11      --         0           --     --
+HR20    3d19cfb   sign-off        -1.571     -27.17     -0.056     0           0      1,026,348
 ======  ========  ==============  =========  =========  =========  ==========  =====  =============
 
 HR15 synthesized to 100,607 instances and was stopped in the tree stage,
@@ -58,4 +59,5 @@ HR16 stopped at the start of the tree stage, and HR18 stopped in the ECO's
 incremental route, with the figures of its ECO estimate before that route
 (records ``hr15_wire_load.rst``, ``hr16_clock_net_names.rst`` and
 ``hr18_first_layout.rst``). R19 stopped in the same call in its third
-round.
+round. HR20 routed HR18's tree without the ECO and went through the
+release run (``hr20_route_without_eco.rst``).

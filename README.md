@@ -26,39 +26,40 @@ delivered.
 
 The table gives every target against the latest measured result of each
 revision and the run that measured it: R16 for the base (`make signoff`,
-both modes) and HR18 for the revision, whose layout stopped in its ECO.
-Neither revision is signed off. The misses stand in `signoff/pending` with
+both modes) and HR20 for the revision (routed without the ECO, then
+`signoff run --release` and the own checks). Neither revision is signed
+off. The misses stand in `signoff/pending` with
 their figures.
 
 | Target | Limit | Base | Revision |
 |---|---|---|---|
-| Core clock, slow corner, `func` | 8.47 ns, WNS >= 0 | -0.071 ns on 1 endpoint (R16) | not timed on an extracted layout; -0.600 ns on the ECO's estimate before it stopped (HR18) |
-| Register clock | 16.94 ns, `clk` / 2 | timed with the core clock (R16) | timed with the core clock |
-| Scan shift | 40 ns | met in `shift` at every corner (R16) | met at placement (CI place check) |
-| Hold, every corner | >= 0 with 0.05 ns uncertainty | met, +0.020 ns at fast (R16) | not timed on an extracted layout |
-| Port budgets | in 3.4 ns, out 4.2 ns, AXI4-Lite 7.6 ns | sign-off `sdc`, `constrained`, `exceptions` pass (R16) | `sdc`, `constrained`, `exceptions` pass at placement (`--early`, CI) |
-| Slew, capacitance | library limits | 1 pin 0.6 fF over in capacitance (R16) | not measured on a routed layout |
-| Clock insertion | <= 3.0 ns | 3.030 ns (`checks/clock_tree.tcl`, R16) | 2.754 ns latest on the estimate after the tree (HR18); routed not measured |
-| Clock skew | <= 0.6 ns | 0.443 ns; `axil_clk` mean 0.038 ns before the `clk` mean (R16) | 0.298 ns on the estimate after the tree (HR18) |
-| Clock-pin slew | <= 150 ps at typical | pass (R16) | not measured |
-| Outline | 3:2 from 50% at RTL freeze | 2222.40 x 1481.76 um, 3,293,063 um2, utilization 49.78% (R04) | same die and pins (`[frozen]`); utilization 57.03% |
-| Pins, layers, macros | requirements' edges, Metal1 to Metal5 | floorplan check passes (R16, CI) | floorplan and scan check passes at placement (HR18, CI) |
-| Region density | <= 65% after repair | 0.697 in west channel 2, four channels over (R16) | spine 0.63 already at placement (HR18); routed not measured |
-| Static IR drop | <= 3% on VDD and VSS | 0.14% VDD, 0.10% VSS (R16) | not measured |
-| Power | -- | 102.3 mW on the sustained workload, 27.2 mW in the clock (R16) | not measured |
+| Core clock, slow corner, `func` | 8.47 ns, WNS >= 0 | -0.071 ns on 1 endpoint (R16) | -1.571 ns on 53 endpoints, routed without the ECO (HR20) |
+| Register clock | 16.94 ns, `clk` / 2 | timed with the core clock (R16) | timed with the core clock (HR20) |
+| Scan shift | 40 ns | met in `shift` at every corner (R16) | met in `shift` at every corner (HR20) |
+| Hold, every corner | >= 0 with 0.05 ns uncertainty | met, +0.020 ns at fast (R16) | -0.056 ns on 19 endpoints at fast (HR20) |
+| Port budgets | in 3.4 ns, out 4.2 ns, AXI4-Lite 7.6 ns | sign-off `sdc`, `constrained`, `exceptions` pass (R16) | sign-off `sdc`, `constrained`, `exceptions` pass (HR20) |
+| Slew, capacitance | library limits | 1 pin 0.6 fF over in capacitance (R16) | 9 pins over in capacitance, worst 373.6 fF (HR20) |
+| Clock insertion | <= 3.0 ns | 3.030 ns (`checks/clock_tree.tcl`, R16) | 3.142 ns (HR20) |
+| Clock skew | <= 0.6 ns | 0.443 ns; `axil_clk` mean 0.038 ns before the `clk` mean (R16) | 0.662 ns (HR20) |
+| Clock-pin slew | <= 150 ps at typical | pass (R16) | pass (HR20) |
+| Outline | 3:2 from 50% at RTL freeze | 2222.40 x 1481.76 um, 3,293,063 um2, utilization 49.78% (R04) | same die and core; 186 of 191 pins moved (`checks/frozen_outline.py`, HR20); utilization 57.03% |
+| Pins, layers, macros | requirements' edges, Metal1 to Metal5 | floorplan check passes (R16, CI) | floorplan and scan check passes at placement (HR18, CI); one antenna net, ratio 314 (HR20) |
+| Region density | <= 65% after repair | 0.697 in west channel 2, four channels over (R16) | 0.766 in east channel 2, seven regions over (HR20) |
+| Static IR drop | <= 3% on VDD and VSS | 0.14% VDD, 0.10% VSS (R16) | 0.15% VDD, 0.10% VSS (HR20) |
+| Power | -- | 102.3 mW on the sustained workload, 27.2 mW in the clock (R16) | 109.9 mW, 30.1 mW in the clock (HR20) |
 | Throughput | >= 1.0 pixel per cycle | 1.000 (bench) | 1.000 (bench) |
 | Latency | <= 4 lines + 40 cycles | 4 lines + 31 cycles (bench) | 4 lines + 31 cycles (bench) |
-| Size | about 30,000 cells (32,400 for the revision), ceiling 60,000 and 64,800 | 40,807 cells, buffers and ties aside (R16) | 60,670 instances after synthesis with buffers (HR18) |
+| Size | about 30,000 cells (32,400 for the revision), ceiling 60,000 and 64,800 | 40,807 cells, buffers and ties aside (R16) | 48,654 cells, buffers and ties aside (HR20) |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% lines, 98.1% branches; 28 of 30 and 19 of 20 | 98.3% lines, 96.5% branches; 28 of 30 and 19 of 20 |
-| Routing, DRC, LVS, antennas | clean | pass (R16) | not run |
-| Gate simulation, equivalence | pass | pass (R16) | not run |
-| Scan flush, four-state | pass | 8 chains flushed, no unknown control output (R16) | not run on a routed netlist |
+| Routing, DRC, LVS, antennas | clean | pass (R16) | routing, DRC, LVS pass; one antenna net (HR20) |
+| Gate simulation, equivalence | pass | pass (R16) | pass; `rtl` finds 157 register bits that differ (HR20) |
+| Scan flush, four-state | pass | 8 chains flushed, no unknown control output (R16) | pass (HR20) |
 
 ## State
 
 The base figures come from run R16, built on commit `3f16cfc` (from R14's
 build folder, whose stages up to placement it shares by their content
-stamps), the revision's from run HR18 on commit `3d19cfb`, and the bench,
+stamps), the revision's from runs HR18 and HR20 on commit `3d19cfb`, and the bench,
 coverage, mutant and CI figures from the current commit. Since R16 the base's
 flow changed only in the ECO's re-check, which also repairs setup (R19
 reached -0.003 ns with it on the ECO's extraction before the router
@@ -92,15 +93,20 @@ The revision: the specification (section 8), the interface registers, the
 design review of the revision (HR-1 to HR-7), the model, twelve generated
 bench runs, the RTL as a change set on the frozen base, its bench, coverage
 and mutants, the build and checks of both revisions from one checkout, and
-the sign-off configuration with the base's outline, pins and pin order
-frozen are in place, and CI runs the revision through placement. The
-revision adds 15% of standard-cell area, not the 8% of the requirement, and
-reads 57.03% of the base's free core, not 54% (review case HR-1, open). Its
-first layout (HR18) routed without violations, and the ECO's incremental
-route then stopped with a fault of the router; a layout without the ECO
-(HR20) was not finished by this commit. It is not signed off: the routed
-layout, its timing on extraction, density, the decks, the views and the
-release run are open.
+its hand-off views are in place, and CI runs it through placement. Its
+layout HR20 passes routing, DRC, LVS, equivalence, gate simulation, IR drop,
+power, the scan flush and the four-state check. It is not signed off:
+`signoff run --release` printed `SIGNOFF FAIL rgbw_demosaic_hr (not signed
+off): 24 passed; failed: rtl, frozen, antenna, slack, electrical, record`.
+The ECO, which repairs setup, hold, capacitance and antennas on the routed
+block, stopped the router in HR18 and did not run in HR20. The pins are not
+the base's (186 of 191 moved), which sign-off's frozen check could not see
+because it stops on a start with another top (a `tool:` row), and the own
+check `checks/frozen_outline.py` shows. The revision adds 15% of
+standard-cell area, not the 8% of the requirement, reads 57.03% of the base's
+free core, not 54% (review case HR-1), and puts seven regions over the 65%
+density budget. `make REVISION=hr handoff` built and checked its views from
+HR20 (59 checks passed).
 
 Surviving mutants: three mutants of the base survive, and none can change a
 port value while `m_axis_tvalid` is high. The interface leaves `m_axis_tdata`
