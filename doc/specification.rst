@@ -732,6 +732,9 @@ of repair and clock tree the mean region density would reach about 66%. The
 estimate therefore exceeds the 8% of added logic that the customer allowed,
 and the 54% for which the outline was planned (section 9.1).
 
+The synthesized revision (run HR18) has 875,221 um2 of standard cells with
+scan flip-flops, 14.6% over the base, and reads 57.03% in the base's core.
+
 The binding target is the density budget of section 9.3, 65% in every
 placement region after repair, and not the 8%. Whether the revision meets it
 is settled by its layout, whose density check will report the result.
