@@ -36,6 +36,8 @@ else ifeq ($(REVISION),hr)
   HANDOFF_WORK ?= $(WORK_HOME)/handoff_hr
   SOURCES      := hr-sources
   FROZEN_START ?= $(WORK_HOME)/results/ihp-sg13g2/rgbw_demosaic/base/6_final.odb
+  BASE_PINS    := $(WORK_HOME)/results/ihp-sg13g2/rgbw_demosaic/base/3_2_place_iop.tcl
+  BASE_PLACE   := base-place
 else
   $(error REVISION is base or hr, not '$(REVISION)')
 endif
@@ -63,7 +65,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        NUM_CORES=$(NUM_CORES)
 
 .PHONY: synth floorplan place place-check early test ci signoff cts route finish layout-image clean-flow \
-        hr-sources
+        hr-sources base-place
 
 # ----------------------------------------------------------------------------
 # Revision sources
@@ -110,7 +112,8 @@ STAGES = python3 flow/stages.py $(1) --design $(DESIGN_JSON) --results $(RESULTS
          --logs $(WORK_HOME)/logs/ihp-sg13g2/rgbw_demosaic/$(FLOW_VARIANT) \
          --reports $(WORK_HOME)/reports/ihp-sg13g2/rgbw_demosaic/$(FLOW_VARIANT) \
          --stamps $(WORK_HOME)/stamps/$(FLOW_VARIANT) \
-         --objects $(WORK_HOME)/objects/ihp-sg13g2/rgbw_demosaic/$(FLOW_VARIANT)
+         --objects $(WORK_HOME)/objects/ihp-sg13g2/rgbw_demosaic/$(FLOW_VARIANT) \
+         $(if $(BASE_PINS),--pins $(BASE_PINS))
 
 # Each stage is stamped as soon as it ends, so that a run stopped later
 # keeps the stages that it finished.
@@ -120,10 +123,14 @@ synth floorplan place cts route finish: $(SOURCES)
 	$(call STAGES,record)
 
 floorplan: synth
-place: floorplan
+place: floorplan $(BASE_PLACE)
 cts: place
 route: cts
 finish: route
+
+# A revision places its pins where the base's placement put them
+base-place:
+	$(MAKE) --no-print-directory REVISION=base FLOW_VARIANT=base place
 
 layout-image: place
 	openroad -python -exit flow/layout_image.py $(RESULTS)/3_place.odb build/layout.png 900

@@ -164,6 +164,17 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN      = 1
 
 # ----------------------------------------------------------------------------
+# Revision placement
+# ----------------------------------------------------------------------------
+
+# A revision keeps the base's pins: its pin placement sources the base's
+# (run HR20 placed them anew, and 186 of 191 moved).
+ifeq ($(FLOW_VARIANT),hr)
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/base_pins.tcl
+export DMS_BASE_PINS        = $(WORK_HOME)/results/ihp-sg13g2/rgbw_demosaic/base/3_2_place_iop.tcl
+endif
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
@@ -251,6 +262,12 @@ export DMS_ECO_HOLD_MARGIN   = 0.02
 export DMS_ECO_CLOCK_WINDOW  = 0.3
 export DMS_ECO_CHECK_ROUNDS  = 3
 export DMS_ECO_DRIVE_BUFFER  = sg13g2_buf_8
+
+# The re-check reads the slow library's output limits (pF, ns) less a margin
+# in percent
+export DMS_ECO_MAX_CAP       = 0.3
+export DMS_ECO_MAX_SLEW      = 2.5074
+export DMS_ECO_CHECK_MARGIN  = 2
 
 # Nets on failing paths above this capacitance (pF) get a drive buffer
 export DMS_ECO_DRIVE_CAP     = 0.12

@@ -99,12 +99,85 @@ set branches [clock_branches clk]
 set values   [lsort -real [dict values [sink_arrivals $branches]]]
 set target   [expr {[lindex $values [expr {[llength $values] / 2}]] + $::env(DMS_ECO_CLOCK_WINDOW) / 2}]
 report_clock clk [sink_arrivals $branches]
+
+# Padding is shrunk to a smaller delay cell here, never removed. The
+# incremental route of run HR18 stopped in the router's pin access with a
+# segmentation fault after 42 padding cells had been removed, and a smaller
+# cell also takes out less than a whole one, which the late white-infill
+# leaf of run R16 needed (3.030 ns).
+set ::clock_pad_smaller {
+  sg13g2_dlygate4sd3_1 {sg13g2_buf_2 sg13g2_dlygate4sd1_1}
+  sg13g2_dlygate4sd1_1 {sg13g2_buf_2}
+}
+
+proc shrink_saving {cell master} {
+  set delay [pad_delay $cell]
+  if {$delay eq ""} {
+    return ""
+  }
+  set table [dict create {*}$::clock_pad_cells]
+  set from  [get_property $cell ref_name]
+  return [expr {$delay * (1.0 - [dict get $table $master] / [dict get $table $from])}]
+}
+
+# Shrinks the nearest padding cells of a chain until the need is met,
+# within the room. Each cell takes the largest saving that still fits.
+proc shrink_chain {chain need room} {
+  set taken 0.0
+  foreach cell $chain {
+    if {$taken >= $need} break
+    set from [get_property $cell ref_name]
+    if {![dict exists $::clock_pad_smaller $from]} continue
+    foreach master [dict get $::clock_pad_smaller $from] {
+      set saving [shrink_saving $cell $master]
+      if {$saving eq "" || $taken + $saving > $room} continue
+      replace_cell [get_full_name $cell] $master
+      set taken [expr {$taken + $saving}]
+      incr ::clock_pad_shrunk
+      break
+    }
+  }
+  return $taken
+}
+
+proc shrink_pass {branches arrivals target window} {
+  set ::clock_pad_shrunk 0
+  set spans   [branch_spans $branches $arrivals]
+  set pending [list [lindex [dict keys $branches] 0]]
+  while {[llength $pending]} {
+    set name    [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {![dict exists $spans $name]} continue
+    lassign [dict get $spans $name] earliest latest
+
+    # SRAM pins with their own padding
+    foreach pin [dict get $branches $name sinks] {
+      if {[sink_advance $pin] == 0.0} continue
+      set excess [expr {[dict get $arrivals $pin] - ($target - $window / 2 - [sink_advance $pin])}]
+      if {$excess > 0} {
+        shrink_chain [pad_chain $pin] $excess [expr {$excess + $::env(DMS_BALANCE_TOLERANCE)}]
+      }
+    }
+
+    # Padding above the driver of a late branch
+    set taken 0.0
+    set input [dict get $branches $name input]
+    set room  [expr {$earliest - ($target - 2 * $window)}]
+    if {$latest > $target && $input ne "" && $room > 0} {
+      set taken [shrink_chain [pad_chain $input] [expr {$latest - $target}] $room]
+    }
+    if {$taken > 0} continue
+    lappend pending {*}[dict get $branches $name children]
+  }
+  return $::clock_pad_shrunk
+}
+
 for {set pass 1} {$pass <= 3} {incr pass} {
-  set trimmed  [trim_pass $branches [sink_arrivals $branches] $target $::env(DMS_ECO_CLOCK_WINDOW)]
+  set trimmed  [shrink_pass $branches [sink_arrivals $branches] $target $::env(DMS_ECO_CLOCK_WINDOW)]
   set branches [clock_branches clk]
   set padded   [balance_pass $branches [sink_arrivals $branches] $target $::env(DMS_ECO_CLOCK_WINDOW)]
   set branches [clock_branches clk]
-  puts "ECO clock pass $pass: $trimmed padding cells removed, $padded branches padded"
+  puts "ECO clock pass $pass: $trimmed padding cells shrunk, $padded branches padded"
   report_clock clk [sink_arrivals $branches]
   if {!$trimmed && !$padded} break
 }
@@ -198,7 +271,15 @@ proc route_changes {before locked} {
   }
   puts "ECO cells new or resized: $changed"
 
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  # Run R19's third round stopped here with ODB-0269, the router unable to
+  # write its markers into a folder, after a change of two cells. Any other
+  # error still stops the stage.
+  if {[catch {global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt} message]} {
+    if {![string match "*ODB-0269*" $message]} {
+      error $message
+    }
+    utl::warn FLW 952 "incremental global route: $message"
+  }
   detailed_route {*}$::all_args
 
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
@@ -221,10 +302,18 @@ report_state "after routing"
 # on the extracted block gets a strong buffer beside the driver of its net,
 # which then drives the long wire. Hold is repaired again in the same round,
 # since the touched nets and the moved clock padding are routed only now.
+# The check reads the limits less DMS_ECO_CHECK_MARGIN percent. Held to
+# the limits themselves, it passed a net at 299 fF that sign-off read at
+# 300.6 fF (run R16). The library's own limits are set again afterwards.
 proc electrical_violators {} {
+  set scale [expr {1.0 - $::env(DMS_ECO_CHECK_MARGIN) / 100.0}]
+  set_max_capacitance [expr {$::env(DMS_ECO_MAX_CAP) * $scale}] [current_design]
+  set_max_transition  [expr {$::env(DMS_ECO_MAX_SLEW) * $scale}] [current_design]
   with_output_to_variable report {
     report_check_types -max_slew -max_capacitance -violators -format end
   }
+  set_max_capacitance $::env(DMS_ECO_MAX_CAP) [current_design]
+  set_max_transition  $::env(DMS_ECO_MAX_SLEW) [current_design]
   set pins {}
   foreach line [split $report "\n"] {
     if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {

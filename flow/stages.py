@@ -81,13 +81,18 @@ def synth_inputs(description, inputs):
     return [description] + inputs + files + patches
 
 
-def stage_hashes(description):
+def stage_hashes(description, pins=None):
     sections = config_sections()
+    revision = os.path.normpath(description) != "design.json"
     previous = ""
     hashes = []
     for name, prefix, marker, inputs, wanted in STAGES:
         digest = hashlib.sha256(previous.encode())
         patterns = synth_inputs(description, inputs) if name == "synth" else inputs
+        # A revision's pins come from the base's pin placement
+        if name == "place" and revision:
+            patterns = patterns + ["flow/base_pins.tcl"]
+            wanted = wanted + ["Revision placement"]
         for pattern in patterns:
             paths = sorted(glob.glob(os.path.join(PROJECT, pattern)))
             if not paths:
@@ -95,8 +100,14 @@ def stage_hashes(description):
             for path in paths:
                 digest.update(os.path.relpath(path, PROJECT).encode())
                 digest.update(open(path, "rb").read())
+        if name == "place" and revision:
+            # Before the base is placed the stage cannot be current
+            if pins and os.path.isfile(pins):
+                digest.update(open(pins, "rb").read())
+            else:
+                digest.update(b"no base pins")
         # The base's own synthesis does not read the revision's settings
-        if name == "synth" and os.path.normpath(description) != "design.json":
+        if name == "synth" and revision:
             wanted = wanted + ["Revision synthesis"]
         for title in wanted:
             if title not in sections:
@@ -116,7 +127,7 @@ def stage_files(folders, prefix):
 
 def prepare(arguments):
     folders = [arguments.results, arguments.logs, arguments.reports]
-    hashes = stage_hashes(arguments.design)
+    hashes = stage_hashes(arguments.design, arguments.pins)
     # Kept results must stay newer than the sources of a checkout laid just
     # before, which make compares with them
     newest = max(os.path.getmtime(os.path.join(root, filename))
@@ -159,7 +170,7 @@ def prepare(arguments):
 
 def record(arguments):
     os.makedirs(arguments.stamps, exist_ok=True)
-    for (name, prefix, marker, _, _), digest in zip(STAGES, stage_hashes(arguments.design)):
+    for (name, prefix, marker, _, _), digest in zip(STAGES, stage_hashes(arguments.design, arguments.pins)):
         if not os.path.exists(os.path.join(arguments.results, marker)):
             break
         with open(os.path.join(arguments.stamps, name), "w") as stamp:
@@ -177,6 +188,7 @@ def main():
     parser.add_argument("--objects", required=True)
     parser.add_argument("--design", default=os.environ.get("DMS_DESIGN_JSON") or "design.json",
                         help="design description, relative to the project")
+    parser.add_argument("--pins", help="the base's pin placement, read by a revision's placement")
     arguments = parser.parse_args()
     if arguments.action == "prepare":
         prepare(arguments)
