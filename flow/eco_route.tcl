@@ -106,8 +106,20 @@ report_clock clk [sink_arrivals $branches]
 # cell also takes out less than a whole one, which the late white-infill
 # leaf of run R16 needed (3.030 ns).
 set ::clock_pad_smaller {
-  sg13g2_dlygate4sd3_1 {sg13g2_buf_2 sg13g2_dlygate4sd1_1}
+  sg13g2_dlygate4sd3_1 {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+  sg13g2_dlygate4sd2_1 {sg13g2_buf_2 sg13g2_dlygate4sd1_1}
   sg13g2_dlygate4sd1_1 {sg13g2_buf_2}
+}
+
+# Light-load delays at the slow corner on the scale of the padding table.
+# The middle delay cell gives a step of about 0.3 ns, which fits under a
+# padding cell that also serves early leaves (run R22 kept its latest sink
+# at 3.009 ns through three passes without it).
+set ::clock_pad_delays {
+  sg13g2_dlygate4sd3_1 0.62
+  sg13g2_dlygate4sd2_1 0.34
+  sg13g2_dlygate4sd1_1 0.26
+  sg13g2_buf_2         0.15
 }
 
 proc shrink_saving {cell master} {
@@ -115,7 +127,7 @@ proc shrink_saving {cell master} {
   if {$delay eq ""} {
     return ""
   }
-  set table [dict create {*}$::clock_pad_cells]
+  set table [dict create {*}$::clock_pad_delays]
   set from  [get_property $cell ref_name]
   return [expr {$delay * (1.0 - [dict get $table $master] / [dict get $table $from])}]
 }
@@ -298,10 +310,16 @@ report_state "after routing"
 
 # repair_design times the nets that it touches on its own estimate, and on
 # the routed block it left two long nets with 3.2 ns of slew that the
-# extraction showed (run R08). Every pin over the slew or capacitance limit
-# on the extracted block gets a strong buffer beside the driver of its net,
-# which then drives the long wire. Hold is repaired again in the same round,
-# since the touched nets and the moved clock padding are routed only now.
+# extraction showed (run R08). A pin over the slew limit gets a strong
+# buffer beside the driver of its net, which then drives the long wire. A
+# pin over the capacitance limit has more wire than any cell may drive,
+# since the library gives every output the same 0.3 pF: a buffer beside the
+# driver only took over the excess in run R22, round after round. Its net
+# is split instead, the farther half of the loads going to a buffer halfway
+# between the driver and their centre. Hold is repaired again in the same
+# round, since the touched nets and the moved clock padding are routed only
+# now.
+#
 # The check reads the limits less DMS_ECO_CHECK_MARGIN percent. Held to
 # the limits themselves, it passed a net at 299 fF that sign-off read at
 # 300.6 fF (run R16). The library's own limits are set again afterwards.
@@ -314,17 +332,67 @@ proc electrical_violators {} {
   }
   set_max_capacitance $::env(DMS_ECO_MAX_CAP) [current_design]
   set_max_transition  $::env(DMS_ECO_MAX_SLEW) [current_design]
-  set pins {}
+
+  set found   [dict create slew {} capacitance {}]
+  set section ""
   foreach line [split $report "\n"] {
+    if {[regexp {^max (slew|capacitance)} $line -> kind]} {
+      set section $kind
+      continue
+    }
+    if {$section eq ""} continue
     if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
+      dict lappend found $section $pin
+    } elseif {[string match "*VIOLATED*" $line]} {
+      utl::error FLW 953 "ECO electrical check: line not understood: $line"
     }
   }
-  return [lsort -unique $pins]
+  return [list [lsort -unique [dict get $found slew]] [lsort -unique [dict get $found capacitance]]]
+}
+
+proc signal_nets {pins} {
+  set nets {}
+  foreach name $pins {
+    set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+    set db_net [[ord::get_db_block] findNet $net]
+    if {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"} {
+      utl::warn FLW 954 "ECO electrical check: clock net $net left to the tree"
+      continue
+    }
+    lappend nets $net
+  }
+  return [lsort -unique $nets]
+}
+
+set ::eco_splits 0
+proc split_nets {nets} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach net $nets {
+    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    set loads  [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"]
+    if {$driver eq "" || ![llength $loads]} continue
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+    set placed {}
+    foreach pin $loads {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lappend placed [list $pin [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+    }
+    set placed [lsort -real -index 1 $placed]
+    set far    [lrange $placed [expr {[llength $placed] / 2}] end]
+    set x      [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far])}]
+    set y      [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / double([llength $far])}]
+    set x      [expr {($x + $driver_x) / 2.0 / $dbu}]
+    set y      [expr {($y + $driver_y) / 2.0 / $dbu}]
+    incr ::eco_splits
+    insert_buffer -buffer_cell $::env(DMS_ECO_DRIVE_BUFFER) -load_pins [lmap load $far {lindex $load 0}] \
+      -location [list $x $y] -buffer_name eco_split_$::eco_splits -net_name eco_split_$::eco_splits
+  }
+  return [llength $nets]
 }
 
 for {set round 1} {$round <= $::env(DMS_ECO_CHECK_ROUNDS)} {incr round} {
-  set violators [electrical_violators]
+  lassign [electrical_violators] slew_pins cap_pins
+  set violators [lsort -unique [concat $slew_pins $cap_pins]]
   set hold      [worst_slack -min]
   set setup     [worst_slack -max]
   puts "ECO electrical check $round: [llength $violators] pins over the limits, hold slack $hold ns, setup slack $setup ns"
@@ -333,11 +401,14 @@ for {set round 1} {$round <= $::env(DMS_ECO_CHECK_ROUNDS)} {incr round} {
   lassign [lock_cells] before locked
   global_route -start_incremental
 
-  set nets {}
-  foreach name $violators {
-    lappend nets [get_full_name [get_nets -of_objects [get_pins $name]]]
+  set split_list [signal_nets $cap_pins]
+  set drive_list {}
+  foreach net [signal_nets $slew_pins] {
+    if {$net ni $split_list} {
+      lappend drive_list $net
+    }
   }
-  puts "ECO electrical check $round: [drive_nets [lsort -unique $nets]] nets given a drive buffer"
+  puts "ECO electrical check $round: [split_nets $split_list] nets split, [drive_nets $drive_list] nets given a drive buffer"
 
   # Setup left by the route: the long nets of the failing paths first, then
   # sizing. Run R16 ended its route at -0.071 ns on one endpoint.
@@ -354,7 +425,8 @@ for {set round 1} {$round <= $::env(DMS_ECO_CHECK_ROUNDS)} {incr round} {
   report_state "after electrical round $round"
 }
 
-set violators [electrical_violators]
+lassign [electrical_violators] slew_pins cap_pins
+set violators [lsort -unique [concat $slew_pins $cap_pins]]
 set hold      [worst_slack -min]
 set setup     [worst_slack -max]
 puts "ECO electrical result: [llength $violators] pins over the limits, hold slack $hold ns, setup slack $setup ns"
