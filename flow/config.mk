@@ -269,8 +269,10 @@ export DMS_ECO_MAX_CAP       = 0.3
 export DMS_ECO_MAX_SLEW      = 2.5074
 export DMS_ECO_CHECK_MARGIN  = 2
 
-# Nets on failing paths above this capacitance (pF) get a drive buffer
-export DMS_ECO_DRIVE_CAP     = 0.12
+# Nets on failing paths above this capacitance (pF) get a drive buffer. At
+# 0.12 pF, R22's last miss kept an o21ai_1 and an xor2_1 on 61 and 73 fF
+# with 0.9 and 1.0 ns of slew.
+export DMS_ECO_DRIVE_CAP     = 0.05
 
 # ----------------------------------------------------------------------------
 # Finish
