@@ -94,6 +94,20 @@ set ::clock_pad_prefix    clock_eco_pad
 set ::clock_macro_advance $::env(DMS_SRAM_CLOCK_ADVANCE)
 source [file join [file dirname [info script]] clock_balance.tcl]
 
+# Nets of both clock networks, walked from their roots. The long-wire
+# buffers that repair_design put on leaf nets leave nets of signal type
+# inside the tree, and in run R22 a drive buffer went on one of them, which
+# made eleven solver leaves 0.14 ns late (3.149 ns at sign-off).
+proc clock_network_nets {} {
+  set nets [dict create]
+  foreach clock {clk axil_clk} {
+    foreach name [dict keys [clock_branches $clock]] {
+      dict set nets $name 1
+    }
+  }
+  return $nets
+}
+
 unset_timing_derate
 set branches [clock_branches clk]
 set values   [lsort -real [dict values [sink_arrivals $branches]]]
@@ -215,6 +229,7 @@ repair_timing -setup -skip_buffering -setup_margin $::env(DMS_ECO_SETUP_MARGIN) 
 # path of run R14). Each such net on a failing path gets a strong buffer
 # beside its driver, and setup is repaired again.
 proc failing_long_nets {limit} {
+  set clock_nets [clock_network_nets]
   set nets {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
     foreach pin [[$path_end path] pins] {
@@ -223,6 +238,7 @@ proc failing_long_nets {limit} {
       if {$net eq ""} continue
       set db_net [[ord::get_db_block] findNet [get_full_name $net]]
       if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} continue
+      if {[dict exists $clock_nets [get_full_name $net]]} continue
       if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(DMS_ECO_DRIVE_BUFFER)} continue
       if {[sta::Net_capacitance $net [sta::cmd_scene] max] > $limit * 1e-12} {
         lappend nets [get_full_name $net]
@@ -351,11 +367,12 @@ proc electrical_violators {} {
 }
 
 proc signal_nets {pins} {
+  set clock_nets [clock_network_nets]
   set nets {}
   foreach name $pins {
     set net [get_full_name [get_nets -of_objects [get_pins $name]]]
     set db_net [[ord::get_db_block] findNet $net]
-    if {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"} {
+    if {[dict exists $clock_nets $net] || ($db_net ne "NULL" && [$db_net getSigType] eq "CLOCK")} {
       utl::warn FLW 954 "ECO electrical check: clock net $net left to the tree"
       continue
     }
