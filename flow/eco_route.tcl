@@ -94,6 +94,18 @@ set ::clock_pad_prefix    clock_eco_pad
 set ::clock_macro_advance $::env(DMS_SRAM_CLOCK_ADVANCE)
 source [file join [file dirname [info script]] clock_balance.tcl]
 
+# The ECO pads no SRAM clock pin. In run R22 it padded the pin of
+# u_buffer_b1 once in each of its three passes, and sign-off read the pin
+# at 3.039 ns, where the SRAMs are meant to lead the registers. Their
+# padding from the tree stage can still be shrunk.
+rename pad_input pad_any_input
+proc pad_input {pin amount {tolerance 0.0}} {
+  if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    return 0.0
+  }
+  return [pad_any_input $pin $amount $tolerance]
+}
+
 # Nets of both clock networks, walked from their roots. The long-wire
 # buffers that repair_design put on leaf nets leave nets of signal type
 # inside the tree, and in run R22 a drive buffer went on one of them, which
