@@ -4,14 +4,18 @@
 # Die, core and pins of a revision against the base
 # ============================================================================
 """Usage: openroad -python -no_init frozen_outline.py START.odb FINAL.odb"""
+import os
 import sys
 
 import odb
 
 
+# openroad -python turns sys.exit into a traceback and a failing status,
+# which failed a passing check (HR23), so the process ends at once.
 def finish(passed, detail):
     print(f"{'PASS' if passed else 'FAIL'} frozen_outline {detail}")
-    sys.exit(0 if passed else 1)
+    sys.stdout.flush()
+    os._exit(0 if passed else 1)
 
 
 def load(path):
