@@ -85,17 +85,18 @@ that covers it. A bench run is named by its plusarg (``+test=NAME``).
      - Wide data is reduced in the spine; narrow arithmetic, delay registers
        and pixel ports go to the channels under regions at 65% or less.
      - Floorplan check in CI (fences at 0.48 after placement) and
-       ``checks/density`` after routing, which reads 0.697 in west channel
-       2 and four channels over 65% (run R16, open)
+       ``checks/density`` after routing, which reads 0.631 in west channel
+       1 and no region over 65% once the buffers at each fence join it
+       (run R23, closed)
    * - DR-8
      - ``clk`` and ``axil_clk`` share no tree path, so 5% OCV on both
        insertions adds about 0.25 ns to every crossing.
      - Minor
      - The shadow and status registers sit beside the register file, with
        the ``axil_clk`` arrival target, and the hold padding is budgeted.
-     - ``checks/clock_tree`` (``axil_clk`` mean 0.038 ns before the
-       ``clk`` mean on the project's trunk, run R16) and sign-off hold at
-       every corner (met, run R16)
+     - ``checks/clock_tree`` (``axil_clk`` mean 0.036 ns before the
+       ``clk`` mean on the project's trunk, run R23) and sign-off hold at
+       every corner (met, run R23)
    * - R-1
      - The synchronous reset of the cross-domain registers came from the
        asynchronous synchronizer output, so it fell at any point of the
@@ -141,7 +142,8 @@ that covers it. A bench run is named by its plusarg (``+test=NAME``).
        average may use any structure that matches the ``M[n]`` table, and
        the 65% density budget is the binding target (specification 8.3,
        8.10).
-     - Layout of the revision (utilization and density check)
+     - Layout of the revision (utilization and density check): run HR23
+       reads 67.5% of the free core in use and six regions over 65%, open
    * - HR-2
      - At PR = 0, PC = 1, W = H = 5 and KNEE 3584, the own window of pixel
        (0, 0) in a flat field holds no B site. Its B blends from the

@@ -34,13 +34,19 @@ R14     fe08e8c   sign-off        -0.571     -0.943     +0.021     0           0
 R16     3f16cfc   sign-off        -0.071     -0.071     +0.020     0           0      919,122
 R17     0989b10   placement       --         --         --         --          --     --
 R19     e9175f7   detailed route  --         --         --         0           --     --
+R21     32c961f   detailed route  --         --         --         --          --     --
+R22     35699aa   sign-off        -0.139     -0.139     +0.021     0           0      922,151
+R23     1a10963   sign-off        -0.034     -0.041     +0.006     0           0      921,559
 ======  ========  ==============  =========  =========  =========  ==========  =====  =============
 
 R09 is a study of R08's routed layout, and its figures are those of the
 fitted placement estimate on it. R10 to R12 were trials stopped after the
 clock tree, R13 was stopped at global routing and R17 in global placement,
 so their timing figures are left out, and R12, R13 and R17 gave no final
-area.
+area. R21 was stopped in detailed routing when the fence join was added to
+its change set (R22), and decided nothing. R22 and R23 ran on R16's
+placement, and R23 on R22's tree (records ``r22_fence_join.rst`` and
+``r23_eco_split.rst``). R23 is the released base layout.
 
 The runs of the highlight-recovery revision are named HR and numbered in
 the same sequence. The table gives them on the same terms.
@@ -52,6 +58,9 @@ HR15    30015be   clock tree      --         --         --         --          -
 HR16    132ade5   clock tree      --         --         --         --          --     --
 HR18    3d19cfb   detailed route  -0.600     -1.11      --         0           --     --
 HR20    3d19cfb   sign-off        -1.571     -27.17     -0.056     0           0      1,026,348
+HR22    35699aa   detailed route  -0.846     -0.846     -0.042     0           --     --
+HR23    dbe36db   sign-off        +0.073     0          +0.020     0           0      1,035,447
+HR24    1a10963   detailed route  -0.103     -0.159     -0.046     0           --     --
 ======  ========  ==============  =========  =========  =========  ==========  =====  =============
 
 HR15 synthesized to 100,607 instances and was stopped in the tree stage,
@@ -61,3 +70,11 @@ incremental route, with the figures of its ECO estimate before that route
 ``hr18_first_layout.rst``). R19 stopped in the same call in its third
 round. HR20 routed HR18's tree without the ECO and went through the
 release run (``hr20_route_without_eco.rst``).
+
+HR22 placed the revision on the base's pins and was stopped in the ECO's
+first re-check round, with the figures of its ECO after routing
+(``hr22_base_pins.rst``). HR23 rebuilt the revision from synthesis with the
+native-flag change and is the released revision layout
+(``hr23_signoff_timing.rst``). HR24 reran HR23's routing stage with the ECO
+of ``1a10963``, gave the same ECO figures through its first re-check round,
+given here, and was stopped.
