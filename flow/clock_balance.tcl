@@ -244,13 +244,8 @@ proc balance_clock {clock branches target} {
 # Trim
 # ============================================================================
 
-# On the routed block a branch can arrive later than its padding allowed
-# for. Padding cells right above the driver of such a branch are taken out,
-# nearest first, so that the latest branch is shortened instead of the
-# others padded up to it. Its earliest sink may then fall up to one window
-# below the window, and the padding pass that follows lifts it back. Held
-# to the window itself, the trim left one leaf of the white infill at
-# 3.002 ns (run R14), since the padding above it also served early leaves.
+# Padding cells right above a pin, nearest first, and the delay that each
+# adds. The ECO shrinks them above a branch that arrives late once routed.
 proc pad_chain {pin} {
   set chain {}
   while {1} {
@@ -281,49 +276,4 @@ proc pad_delay {cell} {
     return ""
   }
   return [expr {$out - $in}]
-}
-
-proc trim_pass {branches arrivals target window} {
-  set spans   [branch_spans $branches $arrivals]
-  set names   {}
-  set pending [list [lindex [dict keys $branches] 0]]
-  while {[llength $pending]} {
-    set name    [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {![dict exists $spans $name]} continue
-    lassign [dict get $spans $name] earliest latest
-
-    # SRAM pins with their own padding
-    foreach pin [dict get $branches $name sinks] {
-      if {[sink_advance $pin] == 0.0} continue
-      set excess [expr {[dict get $arrivals $pin] - ($target - $window / 2 - [sink_advance $pin])}]
-      set taken  0.0
-      foreach cell [pad_chain $pin] {
-        set delay [pad_delay $cell]
-        if {$delay eq "" || $taken + $delay > $excess + $::env(DMS_BALANCE_TOLERANCE)} break
-        lappend names [get_full_name $cell]
-        set taken [expr {$taken + $delay}]
-      }
-    }
-
-    # Padding above the driver of a late branch
-    set taken 0.0
-    set input [dict get $branches $name input]
-    set room  [expr {$earliest - ($target - 2 * $window)}]
-    if {$latest > $target && $input ne "" && $room > 0} {
-      foreach cell [pad_chain $input] {
-        set delay [pad_delay $cell]
-        if {$delay eq "" || $taken + $delay > $room} break
-        lappend names [get_full_name $cell]
-        set taken [expr {$taken + $delay}]
-        if {$taken >= $latest - $target} break
-      }
-    }
-    if {$taken > 0} continue
-    lappend pending {*}[dict get $branches $name children]
-  }
-  if {[llength $names]} {
-    remove_buffers {*}$names
-  }
-  return [llength $names]
 }

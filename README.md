@@ -11,9 +11,10 @@ Registers sit behind AXI4-Lite.
 
 ![Routed block](runs/layout.png)
 
-The picture is the routed base block of run R16: the west column of five
+The picture is the routed base block of run R23: the west column of five
 SRAMs holds the raw lines B1 to B5, the east column B6 and the white lines
-W1 to W4, and the logic fills the spine and the channels between them.
+W1 to W4, and the logic fills the spine and the channels between them. The
+revision's layout HR23 is in `runs/layout_hr.png`.
 
 A second revision, `rgbw_demosaic_hr`, adds highlight recovery in the same
 outline and pins: above a programmable knee each reconstructed channel is
@@ -24,46 +25,46 @@ delivered.
 
 ## Targets
 
-The table gives every target against the latest measured result of each
-revision and the run that measured it: R16 for the base (`make signoff`,
-both modes) and HR20 for the revision (routed without the ECO, then
-`signoff run --release` and the own checks). Neither revision is signed
-off. The misses stand in `signoff/pending` with
-their figures.
+The table gives every target against the released layout of each revision
+and the run that measured it: R23 for the base and HR23 for the revision,
+each through `signoff run` in both modes, the project's own checks and
+`signoff run --release`. Neither revision is signed off. The misses stand
+in `signoff/pending` with their figures.
 
 | Target | Limit | Base | Revision |
 |---|---|---|---|
-| Core clock, slow corner, `func` | 8.47 ns, WNS >= 0 | -0.071 ns on 1 endpoint (R16) | -1.571 ns on 53 endpoints, routed without the ECO (HR20) |
-| Register clock | 16.94 ns, `clk` / 2 | timed with the core clock (R16) | timed with the core clock (HR20) |
-| Scan shift | 40 ns | met in `shift` at every corner (R16) | met in `shift` at every corner (HR20) |
-| Hold, every corner | >= 0 with 0.05 ns uncertainty | met, +0.020 ns at fast (R16) | -0.056 ns on 19 endpoints at fast (HR20) |
-| Port budgets | in 3.4 ns, out 4.2 ns, AXI4-Lite 7.6 ns | sign-off `sdc`, `constrained`, `exceptions` pass (R16) | sign-off `sdc`, `constrained`, `exceptions` pass (HR20) |
-| Slew, capacitance | library limits | 1 pin 0.6 fF over in capacitance (R16) | 9 pins over in capacitance, worst 373.6 fF (HR20) |
-| Clock insertion | <= 3.0 ns | 3.030 ns (`checks/clock_tree.tcl`, R16) | 3.142 ns (HR20) |
-| Clock skew | <= 0.6 ns | 0.443 ns; `axil_clk` mean 0.038 ns before the `clk` mean (R16) | 0.662 ns (HR20) |
-| Clock-pin slew | <= 150 ps at typical | pass (R16) | pass (HR20) |
-| Outline | 3:2 from 50% at RTL freeze | 2222.40 x 1481.76 um, 3,293,063 um2, utilization 49.78% (R04) | same die and core; 186 of 191 pins moved (`checks/frozen_outline.py`, HR20); utilization 57.03% |
-| Pins, layers, macros | requirements' edges, Metal1 to Metal5 | floorplan check passes (R16, CI) | floorplan and scan check passes at placement (HR18, CI); one antenna net, ratio 314 (HR20) |
-| Region density | <= 65% after repair | 0.697 in west channel 2, four channels over (R16) | 0.766 in east channel 2, seven regions over (HR20) |
-| Static IR drop | <= 3% on VDD and VSS | 0.14% VDD, 0.10% VSS (R16) | 0.15% VDD, 0.10% VSS (HR20) |
-| Power | -- | 102.3 mW on the sustained workload, 27.2 mW in the clock (R16) | 109.9 mW, 30.1 mW in the clock (HR20) |
+| Core clock, slow corner, `func` | 8.47 ns, WNS >= 0 | -0.034 ns on 2 endpoints (R23) | met, +0.073 ns (HR23) |
+| Register clock | 16.94 ns, `clk` / 2 | timed with the core clock (R23) | timed with the core clock (HR23) |
+| Scan shift | 40 ns | met in `shift` at every corner (R23) | met in `shift` at every corner (HR23) |
+| Hold, every corner | >= 0 with 0.05 ns uncertainty | met, +0.006 ns at fast (R23) | met, +0.020 ns at fast (HR23) |
+| Port budgets | in 3.4 ns, out 4.2 ns, AXI4-Lite 7.6 ns | sign-off `sdc`, `constrained`, `exceptions` pass (R23) | sign-off `sdc`, `constrained`, `exceptions` pass (HR23) |
+| Slew, capacitance | library limits | 1 pin at 302.6 fF against 300 fF (R23) | met (HR23) |
+| Clock insertion | <= 3.0 ns | 3.076 ns on one SRAM clock pin (`checks/clock_tree.tcl`, R23) | 2.848 ns (HR23) |
+| Clock skew | <= 0.6 ns | 0.494 ns; `axil_clk` mean 0.036 ns before the `clk` mean (R23) | 0.403 ns (HR23) |
+| Clock-pin slew | <= 150 ps at typical | pass (R23) | pass (HR23) |
+| Outline | 3:2 from 50% at RTL freeze | 2222.40 x 1481.76 um, 3,293,063 um2, utilization 49.78% (R04) | the base's die, core, pins and pin order (`checks/frozen_outline.py`, HR23); utilization 57.03% (HR18) |
+| Pins, layers, macros | requirements' edges, Metal1 to Metal5 | floorplan check passes (R23, CI) | floorplan and scan check passes at placement (CI) |
+| Region density | <= 65% after repair | met, densest 0.631 in west channel 1 (R23) | six regions over, 0.725 in west channel 1, with 67.5% of the free core used (HR23) |
+| Static IR drop | <= 3% on VDD and VSS | 0.11% VDD, 0.11% VSS (R23) | 0.10% VDD, 0.10% VSS (HR23) |
+| Power | -- | 102.2 mW on the sustained workload, typical corner (R23) | 109.3 mW (HR23) |
 | Throughput | >= 1.0 pixel per cycle | 1.000 (bench) | 1.000 (bench) |
 | Latency | <= 4 lines + 40 cycles | 4 lines + 31 cycles (bench) | 4 lines + 31 cycles (bench) |
-| Size | about 30,000 cells (32,400 for the revision), ceiling 60,000 and 64,800 | 40,807 cells, buffers and ties aside (R16) | 48,654 cells, buffers and ties aside (HR20) |
+| Size | about 30,000 cells (32,400 for the revision), ceiling 60,000 and 64,800 | sign-off `size` passes (R23) | sign-off `size` passes (HR23) |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% lines, 98.1% branches; 28 of 30 and 19 of 20 | 98.3% lines, 96.5% branches; 28 of 30 and 19 of 20 |
-| Routing, DRC, LVS, antennas | clean | pass (R16) | routing, DRC, LVS pass; one antenna net (HR20) |
-| Gate simulation, equivalence | pass | pass (R16) | pass; `rtl` finds 157 register bits that differ (HR20) |
-| Scan flush, four-state | pass | 8 chains flushed, no unknown control output (R16) | pass (HR20) |
+| Routing, DRC, LVS, antennas | clean | pass (R23) | pass (HR23) |
+| Gate simulation, equivalence, rtl | pass | pass (R23) | pass (HR23) |
+| Scan flush, four-state | pass | 8 chains flushed, no unknown control output (R23) | pass (HR23) |
 
 ## State
 
-The base figures come from run R16, built on commit `3f16cfc` (from R14's
-build folder, whose stages up to placement it shares by their content
-stamps), the revision's from runs HR18 and HR20 on commit `3d19cfb`, and the bench,
-coverage, mutant and CI figures from the current commit. Since R16 the base's
-flow changed only in the ECO's re-check, which also repairs setup (R19
-reached -0.003 ns with it on the ECO's extraction before the router
-stopped), and in the floorplan check.
+The base figures come from run R23, whose routing stage ran on commit
+`1a10963` from R22's tree stage (commit `35699aa`), the revision's from run
+HR23, routed on commit `dbe36db` from synthesis of the revision's RTL of
+`4a126a5`, and the bench, coverage, mutant and CI figures from the current
+commit. Since `1a10963` the flow has changed only in the exit of the frozen
+outline check and in the removal of a clock trim procedure that no stage
+called any more. The release runs ran on checkouts of `55c6c20` over those
+layouts.
 
 RTL freeze: the base RTL is frozen at commit `260d5de`. Its synthesized
 standard-cell area with scan flip-flops is 764,042 um2, and 50% utilization
@@ -76,37 +77,40 @@ design review; the reference model and the self-checking bench with twelve
 runs that pass on the RTL and both netlists, coverage and mutants; the
 constraints of both modes; the floorplan, pins, scan chains, power grid and
 the project's clock trunk; the routed layout with GDS, which passes DRC,
-LVS, routing, antennas, slew at every corner, hold, clock-pin slew, gate
-simulation, equivalence, IR drop, power, the scan flush and the four-state
-check; and the hand-off views (`make handoff`).
+LVS, routing, antennas, slew at every corner, hold, clock skew, clock-pin
+slew, region density, gate simulation, equivalence, the rtl check, IR drop,
+power, the scan flush and the four-state check; and the hand-off views
+(`make handoff`).
 
-Open for the base (each in `signoff/pending`): setup by 0.071 ns on one
-endpoint; one capacitance pin 0.6 fF over its limit; clock insertion 3.030 ns
-against 3.0 ns; four channels over the 65% density budget; and the run
+Open for the base (each in `signoff/pending`): setup by 0.034 ns on two
+endpoints; one capacitance pin at 302.6 fF against 300 fF; clock insertion
+3.076 ns against 3.0 ns on the SRAM clock pin of `u_buffer_b1`; and the run
 record `runs/signoff.csv`, which only a passing run writes. `signoff run
---release` on R16's layout printed `SIGNOFF FAIL rgbw_demosaic (not signed
-off): 25 passed; failed: slack, clocks, electrical, record`; its clocks item
-failed only on a pending row that no longer held in that checkout. `make
-handoff` built and checked the base's views from R16 (59 checks passed).
+--release` on R23's layout printed `SIGNOFF FAIL rgbw_demosaic (not signed
+off): 26 passed; failed: slack, electrical, record; not applicable: lock,
+frozen, rebuilt, levels, faults`. `make handoff` built and checked the
+base's views from R23 (59 checks passed).
 
 The revision: the specification (section 8), the interface registers, the
 design review of the revision (HR-1 to HR-7), the model, twelve generated
 bench runs, the RTL as a change set on the frozen base, its bench, coverage
 and mutants, the build and checks of both revisions from one checkout, and
 its hand-off views are in place, and CI runs it through placement. Its
-layout HR20 passes routing, DRC, LVS, equivalence, gate simulation, IR drop,
-power, the scan flush and the four-state check. It is not signed off:
-`signoff run --release` printed `SIGNOFF FAIL rgbw_demosaic_hr (not signed
-off): 24 passed; failed: rtl, frozen, antenna, slack, electrical, record`.
-The ECO, which repairs setup, hold, capacitance and antennas on the routed
-block, stopped the router in HR18 and did not run in HR20. The pins are not
-the base's (186 of 191 moved), which sign-off's frozen check could not see
-because it stops on a start with another top (a `tool:` row), and the own
-check `checks/frozen_outline.py` shows. The revision adds 15% of
-standard-cell area, not the 8% of the requirement, reads 57.03% of the base's
-free core, not 54% (review case HR-1), and puts seven regions over the 65%
-density budget. `make REVISION=hr handoff` built and checked its views from
-HR20 (59 checks passed).
+layout HR23 takes the base's pins from the base's pin placement and passes
+timing in both modes at every corner, slew and capacitance, antennas,
+routing, DRC, LVS, equivalence, the rtl check, gate simulation, IR drop,
+power, the clock tree checks, the frozen outline check, the scan flush and
+the four-state check. It is not signed off. Its region density misses the
+65% budget in six regions, because its cells take 67.5% of the free core:
+the revision adds 15% of standard-cell area, not the 8% of the requirement,
+and reads 57.03% of the base's free core after synthesis, not 54% (review
+case HR-1). Sign-off's `frozen` check cannot run on a start whose top has
+another name, which stays a `tool:` row; `checks/frozen_outline.py` stands
+in for it and passes. `signoff run --release` on HR23's layout, with R23's
+database as the frozen start, printed `SIGNOFF FAIL rgbw_demosaic_hr (not
+signed off): 28 passed; failed: frozen, record; not applicable: lock,
+rebuilt, levels, faults`. `make REVISION=hr handoff` built and checked its
+views from HR23 (59 checks passed).
 
 Surviving mutants: three mutants of the base survive, and none can change a
 port value while `m_axis_tvalid` is high. The interface leaves `m_axis_tdata`
@@ -129,11 +133,17 @@ undefined while `m_axis_tvalid` is low, and only there do they show.
 Known weaknesses: the four-state check simulates the RTL as Yosys
 elaborates it, because Icarus cannot elaborate part-selects of indexed
 packed arrays; timing-driven placement strings the scan enable through up
-to 66 buffers; the routed block before the ECO still reads about 2.4 ns
-worse than the estimate after the tree (R14), because the longest nets are
-routed well beyond their Steiner length, and the ECO closes that gap; the
-lock check is N/A in clean clones outside the project's workspace; `make
-signoff` fails while any of the misses above stands.
+to 66 buffers; the routed block before the ECO still reads well below the
+estimate after the tree (-1.739 ns in R23), because the longest nets are
+routed well beyond their Steiner length, and the ECO closes most of that
+gap; the ECO's re-check ends after three rounds whether or not it has
+converged, and its last round can lose setup that the one before had met
+(R23); the ECO reads the SRAM clock pin of `u_buffer_b1` about 0.5 ns
+earlier than sign-off does, for a cause not traced; the router's
+incremental global route reports `ODB-0269` in some rounds, which the ECO
+passes as a warning; the lock check is N/A in clean clones outside the
+project's workspace; `make signoff` fails while any of the misses above
+stands.
 
 ## Layout of the repository
 
