@@ -69,15 +69,19 @@ clock insertion alone.
 - Capacitance: ``place15210/X`` reads 302.6 fF at sign-off. The ECO ends
   with 15 pins within 2% of the limit, and sign-off reads one of them over.
 - Clock insertion: the only pin over 3.0 ns is the SRAM clock of
-  ``u_buffer_b1`` (3.076 ns), behind three padding cells of the tree stage.
-  The ECO reads that pin as early and does not shrink them. The eleven
-  solver leaves of R22 are back at 2.996 ns.
+  ``u_buffer_b1`` (3.076 ns). A trace on the sign-off SPEF shows three
+  padding cells of the ECO (two ``dlygate4sd1_1`` and a ``buf_2``, 0.87 ns)
+  above the tree stage's three. The ECO pads no SRAM pin itself, but the
+  branch of delay cells above the pin is padded at its input like any
+  other branch, once in each pass, as if the ECO did not see the padding
+  of the pass before. The eleven solver leaves of R22 are back at
+  2.996 ns.
 
 R23 is the base's best layout and the one released.
 
 4 Not Checked
 =============
 
-The lock check is N/A in the run's clone. Why the ECO's view of the SRAM
-clock of ``u_buffer_b1`` is about 0.5 ns earlier than sign-off's was not
-traced. A fourth re-check round was not tried.
+The lock check is N/A in the run's clone. Why the ECO's passes do not see
+the padding above the SRAM of ``u_buffer_b1`` was not traced. A fourth
+re-check round was not tried.

@@ -138,8 +138,9 @@ estimate after the tree (-1.739 ns in R23), because the longest nets are
 routed well beyond their Steiner length, and the ECO closes most of that
 gap; the ECO's re-check ends after three rounds whether or not it has
 converged, and its last round can lose setup that the one before had met
-(R23); the ECO reads the SRAM clock pin of `u_buffer_b1` about 0.5 ns
-earlier than sign-off does, for a cause not traced; the router's
+(R23); the ECO padded the branch above the SRAM clock pin of `u_buffer_b1`
+once in each of its three passes, as if it did not see its own padding
+there, for a cause not traced; the router's
 incremental global route reports `ODB-0269` in some rounds, which the ECO
 passes as a warning; the lock check is N/A in clean clones outside the
 project's workspace; `make signoff` fails while any of the misses above
