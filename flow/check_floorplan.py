@@ -139,13 +139,13 @@ def check_outline(block, synth_db, dbu):
     # Utilization as the floorplan derives it: synthesized cells without ABC
     # buffers, flip-flops at their scan twin's area, over the core less macros
     # and halos
-    scan = master_area(synth_db.findMaster("sg13g2_sdfrbp_1"))
+    scan = master_area(synth_db.findMaster(ENV["DMS_SCAN_FLOP"]))
     cells = 0
     for inst in synth_db.getChip().getBlock().getInsts():
         master = inst.getMaster()
         if master.isBlock() or master.getName().startswith("sg13g2_buf_"):
             continue
-        cells += scan if master.getName() == "sg13g2_dfrbp_1" else master_area(master)
+        cells += scan if master.getName() == ENV["DMS_FLOP"] else master_area(master)
 
     blocked = []
     for inst in block.getInsts():
@@ -405,16 +405,17 @@ def scan_sinks(net):
 
 
 def check_scan(block):
+    family = re.sub(r"_\d+$", "", ENV["DMS_SCAN_FLOP"])
     flops, others = [], []
     for inst in block.getInsts():
         name = inst.getMaster().getName()
         # Timing repair may upsize a scan flip-flop to its stronger twin
-        if re.fullmatch(r"sg13g2_sdfrbp_\d+", name):
+        if re.fullmatch(re.escape(family) + r"_\d+", name):
             flops.append(inst)
         elif re.match(r"sg13g2_.*(df|dl)", name) and not name.startswith("sg13g2_dly"):
             others.append(f"{inst.getName()} ({name})")
     check("every flip-flop a scan flip-flop", not others and flops,
-          f"{len(flops)} sg13g2_sdfrbp" + (f", {len(others)} others, e.g. {others[0]}" if others else ""))
+          f"{len(flops)} {family}" + (f", {len(others)} others, e.g. {others[0]}" if others else ""))
 
     enables = [f for f in flops if source_port(f.findITerm("SCE").getNet(), {"A"}) != "scan_en"]
     check("scan enable from scan_en", not enables, f"{len(enables)} flip-flops elsewhere")

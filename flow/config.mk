@@ -85,8 +85,10 @@ export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8470
 export REMOVE_ABC_BUFFERS     = 1
 
-# Every register maps to sg13g2_dfrbp_1, whose scan twin sg13g2_sdfrbp_1 is
-# swapped in after the floorplan. The other scan cells stay out of repair.
+# Every register maps to DMS_FLOP, whose scan twin DMS_SCAN_FLOP is swapped
+# in after the floorplan. The other scan cells stay out of repair.
+export DMS_FLOP      = sg13g2_dfrbp_1
+export DMS_SCAN_FLOP = sg13g2_sdfrbp_1
 export DONT_USE_CELLS += sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 \
                          sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
 
@@ -108,10 +110,18 @@ $(SYNTH_STDCELL): $(SRAM_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 	sed -e 's/wire_load_from_area (317520, 635040, 100k)/wire_load_from_area (317520, 635040, 50k)/' $< > $@
 	grep -q 'wire_load_from_area (317520, 635040, 50k)' $@
 
-# The revision's plan puts its netlist at about 57.8% of the base's free
-# area (specification 8.10), against the customer's 54%, which stays open.
-# The floorplan check holds the placed revision to its plan.
-export DMS_PLANNED_UTILIZATION = 0.578
+# The revision maps its registers to the flip-flop without Q_N, whose scan
+# twin takes 63.5 um2 against 68.9. Over about 7,100 registers that saves
+# 38,600 um2 (run HR28). The 125 registers that read Q_N, most of them reset
+# to 1, take an inverter after Q instead.
+export DMS_FLOP      = sg13g2_dfrbpq_1
+export DMS_SCAN_FLOP = sg13g2_sdfrbpq_1
+export DONT_USE_CELLS := $(filter-out sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1,$(DONT_USE_CELLS)) \
+                         sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+
+# The floorplan check holds the placed revision to its plan (specification
+# 8.10).
+export DMS_PLANNED_UTILIZATION = 0.545
 endif
 
 # ----------------------------------------------------------------------------

@@ -26,8 +26,8 @@ set min_channel    $::env(DMS_MIN_CHANNEL)
 
 # ABC's buffers are removed right after this step, so they are left out.
 # Every flip-flop is counted at the area of its scan twin.
-set flop_master [$db findMaster sg13g2_dfrbp_1]
-set scan_master [$db findMaster sg13g2_sdfrbp_1]
+set flop_master [$db findMaster $::env(DMS_FLOP)]
+set scan_master [$db findMaster $::env(DMS_SCAN_FLOP)]
 set scan_extra  [expr {([$scan_master getWidth] * [$scan_master getHeight]
                         - [$flop_master getWidth] * [$flop_master getHeight]) / double($dbu * $dbu)}]
 
@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
-  if {[$master getName] eq "sg13g2_dfrbp_1"} {
+  if {[$master getName] eq $::env(DMS_FLOP)} {
     incr flop_count
   }
 }

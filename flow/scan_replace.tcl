@@ -4,9 +4,11 @@
 # ============================================================================
 
 # scan_replace crashes on this kit once the power grid exists, so the swap
-# runs right after the floorplan. Only sg13g2_sdfrbp_1 is left usable, so
-# every sg13g2_dfrbp_1 becomes one.
-set_dont_use {sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1}
+# runs right after the floorplan. Only the scan twin of the flow's flip-flop
+# is left usable, so every register becomes one.
+set scan_flop  $::env(DMS_SCAN_FLOP)
+set scan_cells {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1}
+set_dont_use [lsearch -all -inline -not -exact $scan_cells $scan_flop]
 scan_replace
 
 set block       [ord::get_db_block]
@@ -20,7 +22,7 @@ set scan_flops 0
 set other_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master eq "sg13g2_sdfrbp_1"} {
+  if {$master eq $scan_flop} {
     [$inst findITerm SCE] connect $scan_enable
     incr scan_flops
   } elseif {[string match sg13g2_*df* $master]} {

@@ -58,7 +58,7 @@ proc clock_port {net} {
 
 set flops [dict create clk {} axil_clk {}]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_sdfrbp_1"} continue
+  if {[[$inst getMaster] getName] ne $::env(DMS_SCAN_FLOP)} continue
   set port [clock_port [[$inst findITerm CLK] getNet]]
   if {![dict exists $flops $port]} {
     utl::error FLW 941 "[$inst getName] is clocked from '$port', not clk or axil_clk"
