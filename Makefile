@@ -36,6 +36,7 @@ else ifeq ($(REVISION),hr)
   HANDOFF_WORK ?= $(WORK_HOME)/handoff_hr
   SOURCES      := hr-sources
   FROZEN_START ?= $(WORK_HOME)/results/ihp-sg13g2/rgbw_demosaic/base/6_final.odb
+  FROZEN_DEF   := $(WORK_HOME)/frozen/rgbw_demosaic_hr_start.def
   BASE_PINS    := $(WORK_HOME)/results/ihp-sg13g2/rgbw_demosaic/base/3_2_place_iop.tcl
   BASE_PLACE   := base-place
 else
@@ -169,11 +170,20 @@ endif
 
 # Full sign-off from a clean checkout: the layout, the sign-off command in
 # every mode, then the project's own checks on the same layout
-signoff: finish
+signoff: finish $(FROZEN_DEF)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory REVISION=$(REVISION) own-checks CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	exit $$status
+
+# The revision's frozen start: the base's final layout under the
+# revision's top name
+ifneq ($(FROZEN_DEF),)
+$(FROZEN_DEF): $(FROZEN_START) flow/frozen_start.tcl
+	mkdir -p $(dir $@)
+	FROZEN_ODB=$(FROZEN_START) FROZEN_DEF=$@ FROZEN_TOP=$(DESIGN_TOP) \
+	  openroad -no_init -no_splash -exit flow/frozen_start.tcl
+endif
 
 include checks/checks.mk
 include flow/handoff.mk

@@ -33,13 +33,6 @@ CHECK_CLOCKS = RESULTS=$(abspath $(RESULTS)) CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF_D
                CLOCK_WORK=$(abspath $(CHECKS_WORK))/clock_tree \
                openroad -no_init -no_splash -exit $(CHECKS_DIR)/clock_tree.tcl
 
-# A revision's die, core, pins and pin order against the base's final
-# layout. Sign-off's frozen check stops on a start whose top has another
-# name, so this stands in for it.
-FROZEN_START ?=
-CHECK_FROZEN = openroad -python -no_init -no_splash $(CHECKS_DIR)/frozen_outline.py \
-               $(FROZEN_START) $(RESULTS)/6_final.odb
-
 CHECK_DENSITY = openroad -python -no_init -no_splash $(CHECKS_DIR)/density.py --results $(RESULTS) \
                 --work $(CHECKS_WORK)/density
 
@@ -68,5 +61,4 @@ own-checks:
 	$(CHECK_FOUR_STATE) || failed="$$failed four-state"; \
 	$(CHECK_CLOCKS) || failed="$$failed clocks"; \
 	$(CHECK_DENSITY) || failed="$$failed density"; \
-	$(if $(FROZEN_START),$(CHECK_FROZEN) || failed="$$failed frozen";) \
 	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi

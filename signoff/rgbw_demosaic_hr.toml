@@ -17,7 +17,7 @@ gds   = "build/flow/results/ihp-sg13g2/rgbw_demosaic/hr/6_final.gds"
 # ----------------------------------------------------------------------------
 
 [frozen]
-start  = "build/flow/results/ihp-sg13g2/rgbw_demosaic/base/6_final.odb"
+start  = "build/flow/frozen/rgbw_demosaic_hr_start.def"
 keep   = ["pins", "pin_order", "outline"]
 reason = "the revision drops into the base's place on the chip, so its die, core and pin shapes and order stay as the base's layout has them"
 
