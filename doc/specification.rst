@@ -732,8 +732,23 @@ of repair and clock tree the mean region density would reach about 66%. The
 estimate therefore exceeds the 8% of added logic that the customer allowed,
 and the 54% for which the outline was planned (section 9.1).
 
-The synthesized revision (run HR18) has 875,221 um2 of standard cells with
-scan flip-flops, 14.6% over the base, and reads 57.03% in the base's core.
+The revision maps its registers to the flip-flop without an inverted output
+(``sg13g2_dfrbpq_1``), whose scan twin ``sg13g2_sdfrbpq_1`` takes 63.5 um2
+against the 68.9 um2 of the base's ``sg13g2_sdfrbp_1``. Synthesis then
+takes an inverter after Q where it read the inverted output.
+The table compares the synthesized revision with the base.
+
+=====================================  ==========  ==============  ===========
+Netlist                                Flip-flops  Area (um2)      Utilization
+=====================================  ==========  ==============  ===========
+Base at RTL freeze                     6,435       764,042         49.78%
+Revision on the base's flip-flop       7,113       874,996         57.01%
+Revision on the Q-only flip-flop       7,113       833,893         54.33%
+=====================================  ==========  ==============  ===========
+
+Areas are those of the synthesized netlists with scan flip-flops (runs R04,
+HR23 and HR28). The revision adds 9.1% to the base, or 14.5% on the base's
+flip-flop, and reads 54.33% in the base's core.
 
 The binding target is the density budget of section 9.3, 65% in every
 placement region after repair, and not the 8%. Whether the revision meets it

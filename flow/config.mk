@@ -112,8 +112,7 @@ $(SYNTH_STDCELL): $(SRAM_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 # The revision maps its registers to the flip-flop without Q_N, whose scan
 # twin takes 63.5 um2 against 68.9. Over about 7,100 registers that saves
-# 38,600 um2 (run HR28). The 125 registers that read Q_N, most of them reset
-# to 1, take an inverter after Q instead.
+# 38,600 um2 (run HR28), less a few inverters where synthesis read Q_N.
 export DMS_FLOP      = sg13g2_dfrbpq_1
 export DMS_SCAN_FLOP = sg13g2_sdfrbpq_1
 export DONT_USE_CELLS := $(filter-out sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1,$(DONT_USE_CELLS)) \
