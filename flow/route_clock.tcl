@@ -29,6 +29,14 @@ report_clock clk [sink_arrivals $branches]
 
 for {set pass 1} {$pass <= 3} {incr pass} {
   set shrunk   [shrink_pass $branches [sink_arrivals $branches] $target $::env(DMS_ECO_CLOCK_WINDOW)]
+
+  # replace_cell leaves the nets of a shrunk cell marked stale, and the
+  # removal below then stopped with EST-0104 (run HR28). Placement
+  # parasitics clear the marks, and the global route's are estimated again.
+  if {$shrunk} {
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+  }
   set removed  [remove_pads]
   set branches [clock_branches clk]
   puts "Route clock pass $pass: $shrunk padding cells shrunk, $removed removed"
