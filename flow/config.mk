@@ -228,20 +228,6 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 \
                   -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -dont_use_dummy_load
 
 # ----------------------------------------------------------------------------
-# Revision clock tree
-# ----------------------------------------------------------------------------
-
-# The repeaters of the repair after the tree land mostly in the channels,
-# which the revision fills past the 65% budget. At 600 um they took 8,800
-# um2 less than at 400, the densest channel fell from 0.682 to 0.666 after
-# the tree, and setup after the tree improved (run HR29). The ECO's re-check
-# on extracted parasitics covers the longer nets, which the 400 um of run
-# R07 did before that re-check existed.
-ifeq ($(FLOW_VARIANT),hr)
-export DMS_MAX_WIRE_LENGTH = 600
-endif
-
-# ----------------------------------------------------------------------------
 # Repair margins
 # ----------------------------------------------------------------------------
 
