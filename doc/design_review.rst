@@ -141,9 +141,11 @@ that covers it. A bench run is named by its plusarg (``+test=NAME``).
      - The size stays an estimate on one base and one free area, the
        average may use any structure that matches the ``M[n]`` table, and
        the 65% density budget is the binding target (specification 8.3,
-       8.10).
-     - Layout of the revision (utilization and density check): run HR25
-       reads 66.9% of the free core in use and five regions over 65%, open
+       8.10). The revision maps its registers to the Q-only flip-flop,
+       which brings it to 54.33% (run HR28).
+     - Layout of the revision (utilization and density check): utilization
+       met at 54.33%; the density budget is open, with three regions over
+       in run HR28 (worst 0.685) and one in HR29 (0.675)
    * - HR-2
      - At PR = 0, PC = 1, W = H = 5 and KNEE 3584, the own window of pixel
        (0, 0) in a flat field holds no B site. Its B blends from the

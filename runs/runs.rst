@@ -40,6 +40,7 @@ R23     1a10963   sign-off        -0.034     -0.041     +0.006     0           0
 R24     d91206b   sign-off        +0.081     0          +0.017     0           0      912,734
 R25     1fcd649   detailed route  --         --         --         0           --     --
 R26     0dc027e   sign-off        +0.096     0          +0.020     0           0      912,442
+R27     99ffd1b   sign-off        +0.096     0          +0.020     0           0      912,442
 ======  ========  ==============  =========  =========  =========  ==========  =====  =============
 
 R09 is a study of R08's routed layout, and its figures are those of the
@@ -53,7 +54,8 @@ placement, and R23 on R22's tree (records ``r22_fence_join.rst`` and
 (``r24_eco_library_limits.rst``, ``r25_pad_removal_crash.rst`` and
 ``r26_route_clock.rst``). R25 stopped with a segmentation fault in the
 ECO's first incremental detailed route, so it has no timing figures. R26 is
-the released base layout.
+the released base layout. R27 rebuilt the base from a clean checkout and
+gave R26's databases byte for byte (``r27_clean_rebuild.rst``).
 
 The runs of the highlight-recovery revision are named HR and numbered in
 the same sequence. The table gives them on the same terms.
@@ -71,6 +73,8 @@ HR24    1a10963   detailed route  -0.103     -0.159     -0.046     0           -
 HR25    d91206b   sign-off        +0.063     0          +0.020     0           0      1,026,382
 HR26    1fcd649   clock tree      --         --         --         --          --     --
 HR27    0dc027e   sign-off        +0.113     0          +0.020     0           0      1,026,397
+HR28    ca03597   sign-off        +0.037     0          +0.021     0           0      979,613
+HR29    05691df   sign-off        +0.103     0          +0.019     0           0      971,290
 ======  ========  ==============  =========  =========  =========  ==========  =====  =============
 
 HR15 synthesized to 100,607 instances and was stopped in the tree stage,
@@ -84,10 +88,13 @@ release run (``hr20_route_without_eco.rst``).
 HR22 placed the revision on the base's pins and was stopped in the ECO's
 first re-check round, with the figures of its ECO after routing
 (``hr22_base_pins.rst``). HR23 rebuilt the revision from synthesis with the
-native-flag change and is the released revision layout
+native-flag change and was released before HR25
 (``hr23_signoff_timing.rst``). HR24 reran HR23's routing stage with the ECO
 of ``1a10963``, gave the same ECO figures through its first re-check round,
 given here, and was stopped. HR25 and HR27 ran on HR23's placement with the
 ECO of R24 and R26 (``hr25_library_limits.rst``), and HR26 was stopped in its
-tree stage. HR25 is the released revision layout. HR27, which the final
-flow rebuilds, misses one antenna net.
+tree stage. HR25 was released before HR28, and HR27 missed one antenna net.
+HR28 rebuilt the revision on the Q-only flip-flop from synthesis, and HR29
+took its placement with a longer repeater spacing after the tree
+(``hr28_register_area.rst``). HR28 is the released revision layout, and the
+flow of the final commit rebuilds it.

@@ -23,6 +23,10 @@ from the generator's output.
 Every target takes the revision with ``REVISION=hr``, for example
 ``make REVISION=hr test`` or ``make REVISION=hr signoff``. The flow runs as
 variant ``hr`` with the base's floorplan, pins, grid and clock scripts, and
-writes to ``build/flow/results/ihp-sg13g2/rgbw_demosaic/hr``. Sign-off reads
-``signoff/rgbw_demosaic_hr.toml``, which holds the die, core and pins to the
-base's final layout.
+writes to ``build/flow/results/ihp-sg13g2/rgbw_demosaic/hr``. Its registers
+map to ``sg13g2_dfrbpq_1`` and its scan twin, where the base has
+``sg13g2_dfrbp_1`` (``Revision synthesis`` in ``flow/config.mk``). Sign-off
+reads ``signoff/rgbw_demosaic_hr.toml``, which holds the die, core and pins
+to the base's final layout. ``make REVISION=hr signoff`` writes that start as
+DEF from the base's final database, under the revision's top name, since
+sign-off looks the start's top up by the revision's name.

@@ -14,7 +14,7 @@ Registers sit behind AXI4-Lite.
 The picture is the routed base block of run R26: the west column of five
 SRAMs holds the raw lines B1 to B5, the east column B6 and the white lines
 W1 to W4, and the logic fills the spine and the channels between them. The
-revision's layout HR25 is in `runs/layout_hr.png`.
+revision's layout HR28 is in `runs/layout_hr.png`.
 
 A second revision, `rgbw_demosaic_hr`, adds highlight recovery in the same
 outline and pins: above a programmable knee each reconstructed channel is
@@ -33,27 +33,27 @@ its misses stand in `signoff/pending` with their figures.
 
 | Target | Limit | Base | Revision |
 |---|---|---|---|
-| Core clock, slow corner, `func` | 8.47 ns, WNS >= 0 | met, +0.096 ns (R26) | met, +0.063 ns (HR25) |
-| Register clock | 16.94 ns, `clk` / 2 | timed with the core clock (R26) | timed with the core clock (HR25) |
-| Scan shift | 40 ns | met in `shift` at every corner (R26) | met in `shift` at every corner (HR25) |
-| Hold, every corner | >= 0 with 0.05 ns uncertainty | met, +0.020 ns at fast (R26) | met, +0.020 ns at fast (HR25) |
-| Port budgets | in 3.4 ns, out 4.2 ns, AXI4-Lite 7.6 ns | sign-off `sdc`, `constrained`, `exceptions` pass (R26) | sign-off `sdc`, `constrained`, `exceptions` pass (HR25) |
-| Slew, capacitance | library limits | met, worst 287.0 fF against 300 fF (R26) | met, worst 288.2 fF (HR25) |
-| Clock insertion | <= 3.0 ns | 2.863 ns (`checks/clock_tree.tcl`, R26) | 2.831 ns (HR25) |
-| Clock skew | <= 0.6 ns | 0.422 ns; `axil_clk` mean 0.028 ns before the `clk` mean (R26) | 0.536 ns (HR25) |
-| Clock-pin slew | <= 150 ps at typical | met, 111.9 ps (R26) | met (HR25) |
-| Outline | 3:2 from 50% at RTL freeze | 2222.40 x 1481.76 um, 3,293,063 um2, utilization 49.78% (R04) | the base's die, core, pins and pin order (`checks/frozen_outline.py`, HR25 against R26); utilization 57.01% |
+| Core clock, slow corner, `func` | 8.47 ns, WNS >= 0 | met, +0.096 ns (R26) | met, +0.037 ns (HR28) |
+| Register clock | 16.94 ns, `clk` / 2 | timed with the core clock (R26) | timed with the core clock (HR28) |
+| Scan shift | 40 ns | met in `shift` at every corner (R26) | met in `shift` at every corner (HR28) |
+| Hold, every corner | >= 0 with 0.05 ns uncertainty | met, +0.020 ns at fast (R26) | met, +0.021 ns at fast (HR28) |
+| Port budgets | in 3.4 ns, out 4.2 ns, AXI4-Lite 7.6 ns | sign-off `sdc`, `constrained`, `exceptions` pass (R26) | sign-off `sdc`, `constrained`, `exceptions` pass (HR28) |
+| Slew, capacitance | library limits | met, worst 287.0 fF against 300 fF (R26) | met, worst 288.9 fF (HR28) |
+| Clock insertion | <= 3.0 ns | 2.863 ns (`checks/clock_tree.tcl`, R26) | 2.617 ns (HR28) |
+| Clock skew | <= 0.6 ns | 0.422 ns; `axil_clk` mean 0.028 ns before the `clk` mean (R26) | 0.534 ns; `axil_clk` mean 0.011 ns after the `clk` mean (HR28) |
+| Clock-pin slew | <= 150 ps at typical | met, 111.9 ps (R26) | met, 135.1 ps (HR28) |
+| Outline | 3:2 from 50% at RTL freeze | 2222.40 x 1481.76 um, 3,293,063 um2, utilization 49.78% (R04) | the base's die, core, pins and pin order (sign-off `frozen`, HR28 against R26); utilization 54.33% (HR28) |
 | Pins, layers, macros | requirements' edges, Metal1 to Metal5 | floorplan check passes (R26, CI) | floorplan and scan check passes at placement (CI) |
-| Region density | <= 65% after repair | met, densest 0.620 at the fence of `u_buffer_b1` (R26) | five regions over, 0.716 in west channel 1, with 66.9% of the free core used (HR25) |
-| Static IR drop | <= 3% on VDD and VSS | 0.12% VDD, 0.11% VSS (R26) | 0.11% VDD, 0.10% VSS (HR25) |
-| Power | -- | 101.9 mW on the sustained workload, typical corner (R26) | 108.8 mW (HR25) |
+| Region density | <= 65% after repair | met, densest 0.620 at the fence of `u_buffer_b1` (R26) | missed: three regions over, 0.685 in west channel 2, with 63.8% of the free core used (HR28); best attempt one region at 0.675 (HR29) |
+| Static IR drop | <= 3% on VDD and VSS | 0.12% VDD, 0.11% VSS (R26) | 0.10% VDD, 0.08% VSS (HR28) |
+| Power | -- | 101.9 mW on the sustained workload, typical corner (R26) | 100.0 mW (HR28) |
 | Throughput | >= 1.0 pixel per cycle | 1.000 (bench) | 1.000 (bench) |
 | Latency | <= 4 lines + 40 cycles | 4 lines + 31 cycles (bench) | 4 lines + 31 cycles (bench) |
-| Size | about 30,000 cells (32,400 for the revision), ceiling 60,000 and 64,800 | sign-off `size` passes (R26) | sign-off `size` passes (HR25) |
+| Size | about 30,000 cells (32,400 for the revision), ceiling 60,000 and 64,800 | sign-off `size` passes (R26) | sign-off `size` passes, 48,246 cells (HR28) |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% lines, 98.1% branches; 28 of 30 and 19 of 20 | 98.3% lines, 96.5% branches; 28 of 30 and 19 of 20 |
-| Routing, DRC, LVS, antennas | clean | pass (R26) | pass (HR25) |
-| Gate simulation, equivalence, rtl | pass | pass (R26) | pass (HR25) |
-| Scan flush, four-state | pass | 8 chains flushed, no unknown control output (R26) | pass (HR25) |
+| Routing, DRC, LVS, antennas | clean | pass (R26) | pass (HR28) |
+| Gate simulation, equivalence, rtl | pass | pass (R26) | pass (HR28) |
+| Scan flush, four-state | pass | 8 chains flushed, no unknown control output (R26) | 8 chains of 7,113 flip-flops flushed, no unknown control output (HR28) |
 
 ## State
 
