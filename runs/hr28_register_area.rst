@@ -124,6 +124,13 @@ signed off): 28 passed; failed: clocks; open: record``, on the clock pin of
 ``u_frame_control.infill_row_select[10]``, 179.39 ps against 150 ps at the
 typical corner.
 
+The record run on HR28 (``signoff run --record``) passed all 30 other
+items, wrote the revision's figures to ``runs/signoff.csv`` and failed only
+on the pending row of the record, which then had nothing to hold. With the
+row removed, the release run on ``2e127a4`` printed ``SIGNOFF PASS
+rgbw_demosaic_hr: 31 passed; not applicable: rebuilt, levels, faults``, and
+``make REVISION=hr handoff`` passed its 59 checks on HR28's views.
+
 4 Diagnosis
 ===========
 

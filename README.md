@@ -26,10 +26,13 @@ delivered.
 ## Targets
 
 The table gives every target against the released layout of each revision
-and the run that measured it: R26 for the base and HR25 for the revision,
-each through `signoff run` in both modes, the project's own checks and
-`signoff run --release`. The base is signed off. The revision is not, and
-its misses stand in `signoff/pending` with their figures.
+and the run that measured it: R26 for the base (rebuilt byte for byte from a
+clean checkout as R27) and HR28 for the revision, each through `signoff run`
+in both modes, the project's own checks and `signoff run --release`. Both
+release runs printed `SIGNOFF PASS`. The base is signed off. The revision
+misses the project's region density budget after three attempts, so it is
+released from HR28 but not counted as signed off. The miss stands in
+`signoff/pending` with its figures.
 
 | Target | Limit | Base | Revision |
 |---|---|---|---|
@@ -57,13 +60,14 @@ its misses stand in `signoff/pending` with their figures.
 
 ## State
 
-The base figures come from run R26, whose flow ran on commit `0dc027e`
-from the tree stage on (R16's placement), and the revision's from run HR25,
-routed on commit `d91206b` from HR23's placement of the revision's RTL of
-`4a126a5`. The bench, coverage, mutant and CI figures come from the current
-commit, whose flow equals `0dc027e`. The record run and the release runs
-ran on later commits that changed only documents, the pending list and the
-run record.
+The base figures come from run R26, routed on commit `0dc027e`, and from
+its clean rebuild R27 on `99ffd1b`, which gave R26's placed, routed and
+final databases byte for byte (SHA-1) and the same figures. The revision's
+come from run HR28, built from synthesis to the tree stage on `979ae24` and
+`99ffd1b` and routed on `ca03597`. The flow of the current commit equals
+`ca03597` in every input of both revisions' stages, and the builds of the
+record and release runs hold stamps of the current commit. The bench,
+coverage, mutant and CI figures come from the current commit.
 
 RTL freeze: the base RTL is frozen at commit `260d5de`. Its synthesized
 standard-cell area with scan flip-flops is 764,042 um2, and 50% utilization
@@ -74,50 +78,45 @@ revisions. No report since has called for a change of the base RTL.
 The base is signed off. R26's `make signoff` passed every item of the
 sign-off command in both modes and at every corner, and every project check:
 the scan flush of all eight chains, the four-state check, clock insertion,
-skew and offset, and region density. Its printed verdict was `SIGNOFF FAIL`
-only because `signoff/pending` still named the slack and electrical misses
-of R23, which were gone, and the rows were then removed. `signoff run
---record` on that layout printed `SIGNOFF PASS rgbw_demosaic: 28 passed; not
-applicable: lock, frozen, rebuilt, levels, faults, record` and wrote
-`runs/signoff.csv`. `signoff run --release` on the same layout, in the
-project's checkout, printed `SIGNOFF PASS rgbw_demosaic: 30 passed; not
-applicable: frozen, rebuilt, levels, faults`. `make handoff` built and
-checked the base's views from R26 (59 checks passed). `signoff/pending`
-holds no row of the base. R26 was built from the stamped results of the
-stages up to placement, whose inputs equal this commit's. A CI run on a
-clean checkout of `8ffe90b` rebuilt both revisions from synthesis to
-placement, and each `3_place.odb` was byte for byte the one that R26 and
-HR25 routed (same SHA-1). The stages after placement were not rebuilt from a
-clean checkout.
+skew and offset, and region density. `signoff run --record` on that layout
+wrote the base's rows of `runs/signoff.csv`. R27, `make signoff` on a clean
+checkout with an empty build, printed `SIGNOFF PASS rgbw_demosaic: 29
+passed; not applicable: lock, frozen, rebuilt, levels, faults`, and its own
+checks passed (`runs/r27_clean_rebuild.rst`). `signoff run --release` in the
+project's checkout on commit `2e127a4` printed `SIGNOFF PASS rgbw_demosaic:
+30 passed; not applicable: frozen, rebuilt, levels, faults`.
+`make handoff` built and checked the base's views from R26 (59 checks passed).
+`signoff/pending` holds no row of the base.
 
 The revision: the specification (section 8), the interface registers, the
 design review of the revision (HR-1 to HR-7), the model, twelve generated
 bench runs, the RTL as a change set on the frozen base, its bench, coverage
 and mutants, the build and checks of both revisions from one checkout, and
-its hand-off views are in place, and CI runs it through placement. Its
-layout HR25 takes the base's pins from the base's pin placement and passes
-timing in both modes at every corner, slew and capacitance, antennas,
-routing, DRC, LVS, equivalence, the rtl check, gate simulation, IR drop,
-power, the clock tree checks, the frozen outline check, the scan flush and
-the four-state check. It is not signed off. Its region density misses the
-65% budget in five regions, because its cells take 66.9% of the free core:
-the revision adds 15% of standard-cell area, not the 8% of the requirement,
-and reads 57.01% of the base's free core after synthesis, not 54% (review
-case HR-1). Sign-off's `frozen` check cannot run on a start whose top has
-another name, which stays a `tool:` row; `checks/frozen_outline.py` stands
-in for it and passes. `signoff run --release` on HR25's layout, with R26's
-database as the frozen start, printed `SIGNOFF FAIL rgbw_demosaic_hr (not
-signed off): 28 passed; failed: frozen, record; not applicable: lock,
-rebuilt, levels, faults`. `make REVISION=hr handoff` built and checked its
-views from HR25 (59 checks passed).
+its hand-off views are in place, and CI runs it through placement. The
+revision maps its registers to the Q-only flip-flop `sg13g2_dfrbpq_1`, whose
+scan twin is 5.4 um2 smaller than the base's, and reads 54.33% of the base's
+free core after synthesis (`runs/hr28_register_area.rst`). Its layout HR28
+takes the base's pins from the base's pin placement and passes every item
+of the sign-off command in both modes and at every corner, including
+`frozen` against R26's final layout (pins, pin order, outline), and the
+project's scan flush, four-state and clock tree checks. `signoff run
+--record` on HR28 passed every item and wrote the revision's rows of
+`runs/signoff.csv`, and `signoff run --release` in the project's checkout
+on commit `2e127a4` printed `SIGNOFF PASS rgbw_demosaic_hr: 31 passed; not
+applicable: rebuilt, levels, faults`. `make REVISION=hr handoff` built and
+checked its views from HR28 (59 checks passed).
 
-The flow of the current commit rebuilds the revision as HR27, which differs
-from HR25 in one miss: an antenna ratio of 284.66 against 200 on the reset
-net of `u_buffer_b3.read_word[2]`, which the ECO's antenna repair did not
-clear in its first re-check round and the later rounds do not judge.
-`make REVISION=hr signoff` on this commit therefore fails on `antenna` as
-well, and the revision's release and views stay on HR25
-(`runs/hr25_library_limits.rst`).
+The revision is not signed off, because it misses the project's density
+budget of 65% in every region after repair: three regions are over in HR28, the worst west channel 2 at
+0.685, with 63.8% of the free core in use. Outside the fences the cells take
+0.648 of the free area, and the tree stage adds about 0.10 to west channel
+2, which holds part of the infill window. Three attempts missed it: the
+ECO's sizing instead of splits (HR25, 0.716), the Q-only flip-flop (HR28,
+0.685), and a repeater spacing of 600 um after the tree (HR29, one region at
+0.675, the best figure), which left one clock pin at 179 ps against 150 ps
+and was taken back. The row `density_hr` in `signoff/pending` holds the
+figures (review case HR-1). The revision's RTL adds 9.1% of standard-cell
+area to the base, against the 8% that the requirement names.
 
 Surviving mutants: three mutants of the base survive, and none can change a
 port value while `m_axis_tvalid` is high. The interface leaves `m_axis_tdata`
@@ -141,16 +140,19 @@ Known weaknesses: the four-state check simulates the RTL as Yosys
 elaborates it, because Icarus cannot elaborate part-selects of indexed
 packed arrays; timing-driven placement strings the scan enable through up
 to 66 buffers; the routed block before the ECO still reads well below the
-estimate after the tree (-1.895 ns in R26's ECO, -0.612 ns in HR27's),
+estimate after the tree (-1.895 ns in R26's ECO, -0.865 ns in HR28's),
 because the longest nets are routed well beyond their Steiner length, and
 the ECO closes that gap; the ECO cannot remove a cell in the detailed
 router's session, where its incremental route stopped with a segmentation
 fault (R25), so late clock padding is removed on a trial global route
-before routing instead; the ECO's re-check rounds do not judge antennas
-(HR27); the router's incremental global route reports `ODB-0269` in some
-rounds, which the ECO passes as a warning; the lock check is N/A in clean
-clones outside the project's workspace; `make REVISION=hr signoff` fails
-while the revision's misses stand.
+before routing instead; the ECO's re-check rounds do not judge antennas,
+and HR27 ended with one antenna net over the limit, while HR28 passed; the
+router's incremental global route reports `ODB-0269` in some rounds, which
+the ECO passes as a warning; the lock check is N/A in clean clones outside
+the project's workspace; `make REVISION=hr signoff` exits non-zero while the
+revision's density check fails; the GDS files of two runs of the same
+database differ in their header, so a rebuild is compared on the
+databases.
 
 ## Layout of the repository
 
@@ -185,8 +187,9 @@ checks alone. `make signoff` rebuilds the layout to GDS, runs the sign-off
 command in both modes and then the project's own checks (`make own-checks`);
 it takes about two hours and runs outside CI. Every target takes
 `REVISION=hr` for the revision, for example `make REVISION=hr signoff`. The
-revision's frozen outline check reads the base's final database, so `make
-signoff` comes first in the same checkout. Flow stages are redone when the
+revision's `frozen` check starts from the base's final database, which make
+writes as DEF under the revision's top name, so the base's `make signoff`
+comes first in the same checkout. Flow stages are redone when the
 content of their inputs changes (`flow/stages.py`), so a change to a late
 hook reruns the flow from that stage. `make finish handoff` writes the
 hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by
