@@ -66,8 +66,11 @@ final databases byte for byte (SHA-1) and the same figures. The revision's
 come from run HR28, built from synthesis to the tree stage on `979ae24` and
 `99ffd1b` and routed on `ca03597`. The flow of the current commit equals
 `ca03597` in every input of both revisions' stages, and the builds of the
-record and release runs hold stamps of the current commit. The bench,
-coverage, mutant and CI figures come from the current commit.
+record and release runs hold stamps of the current commit. A CI run on a
+clean checkout of `2e127a4` (17 minutes, empty HOME) rebuilt both
+revisions from synthesis to placement, and each `3_place.odb` was byte for
+byte the one that R26 and HR28 routed. The bench, coverage, mutant and CI
+figures come from the current commit.
 
 RTL freeze: the base RTL is frozen at commit `260d5de`. Its synthesized
 standard-cell area with scan flip-flops is 764,042 um2, and 50% utilization
