@@ -103,23 +103,25 @@ takes the base's pins from the base's pin placement and passes every item
 of the sign-off command in both modes and at every corner, including
 `frozen` against R26's final layout (pins, pin order, outline), and the
 project's scan flush, four-state and clock tree checks. `signoff run
---record` on HR28 passed every item and wrote the revision's rows of
-`runs/signoff.csv`, and `signoff run --release` in the project's checkout
+--record` on HR28 passed every other item, failed only on the pending row of
+the record that then had nothing to hold, and wrote the revision's rows of
+`runs/signoff.csv`. With that row removed, `signoff run --release` in the project's checkout
 on commit `2e127a4` printed `SIGNOFF PASS rgbw_demosaic_hr: 31 passed; not
 applicable: rebuilt, levels, faults`. `make REVISION=hr handoff` built and
 checked its views from HR28 (59 checks passed).
 
 The revision is not signed off, because it misses the project's density
-budget of 65% in every region after repair: three regions are over in HR28, the worst west channel 2 at
-0.685, with 63.8% of the free core in use. Outside the fences the cells take
+budget of 65% in every region after repair: three regions are over in HR28,
+the worst west channel 2 at 0.685, with 63.8% of the free core in use. Outside the fences the cells take
 0.648 of the free area, and the tree stage adds about 0.10 to west channel
 2, which holds part of the infill window. Three attempts missed it: the
 ECO's sizing instead of splits (HR25, 0.716), the Q-only flip-flop (HR28,
 0.685), and a repeater spacing of 600 um after the tree (HR29, one region at
 0.675, the best figure), which left one clock pin at 179 ps against 150 ps
 and was taken back. The row `density_hr` in `signoff/pending` holds the
-figures (review case HR-1). The revision's RTL adds 9.1% of standard-cell
-area to the base, against the 8% that the requirement names.
+figures (review case HR-1). The revision adds 9.1% of standard-cell area to
+the base, or 14.5% on the base's flip-flop, against the 8% that the
+requirement names.
 
 Surviving mutants: three mutants of the base survive, and none can change a
 port value while `m_axis_tvalid` is high. The interface leaves `m_axis_tdata`
