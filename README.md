@@ -105,8 +105,8 @@ of the sign-off command in both modes and at every corner, including
 project's scan flush, four-state and clock tree checks. `signoff run
 --record` on HR28 passed every other item, failed only on the pending row of
 the record that then had nothing to hold, and wrote the revision's rows of
-`runs/signoff.csv`. With that row removed, `signoff run --release` in the project's checkout
-on commit `2e127a4` printed `SIGNOFF PASS rgbw_demosaic_hr: 31 passed; not
+`runs/signoff.csv`. With that row removed, `signoff run --release` in the
+project's checkout on commit `2e127a4` printed `SIGNOFF PASS rgbw_demosaic_hr: 31 passed; not
 applicable: rebuilt, levels, faults`. `make REVISION=hr handoff` built and
 checked its views from HR28 (59 checks passed).
 
