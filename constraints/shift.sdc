@@ -37,10 +37,11 @@ set_timing_derate -late  1.05 -net_delay
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift: scan_mode bypasses the reset synchronizers and scan_en selects the
-# scan data and opens every clock gate.
+# scan_mode bypasses the reset synchronizers for the whole test. scan_en is
+# left free, so that this mode times the shift paths, the capture paths and
+# the enable itself at the tester's clock. Its input delay is set with the
+# scan ports below.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # The tester holds both resets inactive while the chains shift. With
 # scan_mode high they reach every clear pin directly, so a pulse would empty
@@ -90,6 +91,12 @@ set_input_delay  {*}$register_arrival -max 10.0 $register_scan_in
 set_input_delay  {*}$register_arrival -min 0.0  $register_scan_in
 set_output_delay {*}$register_arrival -max 10.0 $register_scan_out
 set_output_delay {*}$register_arrival -min 0.0  $register_scan_out
+
+# The tester changes scan_en in the same window as the scan data. It reaches
+# the scan enable pin of every scan flip-flop and the test enable of every
+# clock gate, in both domains, and must settle there within the shift cycle.
+set_input_delay  {*}$core_arrival -max 10.0 [get_ports scan_en]
+set_input_delay  {*}$core_arrival -min 0.0  [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Functional ports (clk)
