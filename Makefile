@@ -66,7 +66,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        NUM_CORES=$(NUM_CORES)
 
 .PHONY: synth floorplan place place-check early test ci signoff cts route finish layout-image clean-flow \
-        hr-sources base-place
+        hr-sources base-place scan-enable-report
 
 # ----------------------------------------------------------------------------
 # Revision sources
@@ -147,6 +147,21 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb \
 	  -j $(NUM_CORES) --out $(EARLY_OUT)
 
+# Depth and insertion delay of the scan enable, on the routed layout with
+# the parasitics of the last sign-off run
+scan-enable-report:
+	@mkdir -p $(CHECKS_WORK)
+	@for corner in slow fast; do \
+	  spef=$$(ls $(SIGNOFF_OUT)/parasitics/$$corner*.spef 2>/dev/null | head -n 1); \
+	  if [ -z "$$spef" ]; then echo "scan-enable-report: no $$corner SPEF in $(SIGNOFF_OUT)/parasitics"; exit 1; fi; \
+	  case $$corner in slow) libs="$(HANDOFF_SLOW_LIBS)";; fast) libs="$(HANDOFF_FAST_LIBS)";; esac; \
+	  SCAN_ENABLE_CORNER=$$corner SCAN_ENABLE_LIBS="$$libs" SCAN_ENABLE_ODB=$(RESULTS)/6_final.odb \
+	    SCAN_ENABLE_SPEF=$$spef SCAN_ENABLE_REPORT=$(CHECKS_WORK)/scan_enable_$$corner.rpt \
+	    openroad -no_init -no_splash -exit flow/scan_enable_report.tcl > $(CHECKS_WORK)/scan_enable_$$corner.log 2>&1 \
+	    || { tail -n 20 $(CHECKS_WORK)/scan_enable_$$corner.log; exit 1; }; \
+	  cat $(CHECKS_WORK)/scan_enable_$$corner.rpt; \
+	done
+
 clean-flow:
 	$(ORFS) clean_all
 
@@ -174,6 +189,7 @@ signoff: finish $(FROZEN_DEF)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory REVISION=$(REVISION) own-checks CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) --no-print-directory REVISION=$(REVISION) scan-enable-report || status=1; \
 	exit $$status
 
 # The revision's frozen start: the base's final layout under the

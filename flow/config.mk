@@ -181,6 +181,12 @@ export GPL_TIMING_DRIVEN      = 1
 ifeq ($(FLOW_VARIANT),hr)
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/base_pins.tcl
 export DMS_BASE_PINS        = $(WORK_HOME)/results/ihp-sg13g2/rgbw_demosaic/base/3_2_place_iop.tcl
+
+# The resize hook shares the ties and then builds the scan enable as a tree,
+# eight sinks to a driver, before repair_design sees it.
+export PRE_RESIZE_TCL          = $(FLOW_DIR)/scan_enable_tree.tcl
+export DMS_SCAN_ENABLE_FANOUT  = 8
+export DMS_SCAN_ENABLE_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 endif
 
 # ----------------------------------------------------------------------------

@@ -27,7 +27,7 @@ PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # and the sections of flow/config.mk that it reads
 STAGES = [
     ("synth", "1_", "1_synth.odb",
-     ["constraints/*.sdc"],
+     ["constraints/flow.sdc", "constraints/func.sdc"],
      ["", "Sources and constraints", "Line buffer SRAM", "Corners", "Synthesis"]),
     ("floorplan", "2_", "2_floorplan.odb",
      ["flow/floorplan.tcl", "flow/scan_replace.tcl", "flow/macros.tcl", "flow/tapcell.tcl",
@@ -93,7 +93,7 @@ def stage_hashes(description, pins=None):
         patterns = synth_inputs(description, inputs) if name == "synth" else inputs
         # A revision's pins come from the base's pin placement
         if name == "place" and revision:
-            patterns = patterns + ["flow/base_pins.tcl"]
+            patterns = patterns + ["flow/base_pins.tcl", "flow/scan_enable_tree.tcl"]
             wanted = wanted + ["Revision placement"]
         for pattern in patterns:
             paths = sorted(glob.glob(os.path.join(PROJECT, pattern)))
