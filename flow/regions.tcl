@@ -22,6 +22,14 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 # Cells and macro of each line buffer
 # ----------------------------------------------------------------------------
 
+# A revision can leave out of a fence's area the cells that the resize hook
+# shares (the ties), add the share that the tree stage will add, and fit the
+# fence's width to that area, so that it ends near its target density after
+# the tree instead of a row deeper.
+set skipped [expr {[info exists ::env(DMS_REGION_SKIP)] ? $::env(DMS_REGION_SKIP) : ""}]
+set growth  [expr {[info exists ::env(DMS_REGION_GROWTH)] ? $::env(DMS_REGION_GROWTH) : 0.0}]
+set fitted  [expr {[info exists ::env(DMS_REGION_FIT)] ? $::env(DMS_REGION_FIT) : 0}]
+
 set owner_macro [dict create]
 set owner_cells [dict create]
 set owner_area  [dict create]
@@ -33,6 +41,7 @@ foreach inst [$block getInsts] {
     continue
   }
   dict lappend owner_cells $owner $inst
+  if {[$master getName] in $skipped} continue
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[dict exists $owner_area $owner]} {
     set area [expr {$area + [dict get $owner_area $owner]}]
@@ -91,7 +100,7 @@ dict for {owner macro} $owner_macro {
     set rows [expr {$rows / 2}]
   }
 
-  set area  [dict get $owner_area $owner]
+  set area  [expr {[dict get $owner_area $owner] * (1.0 + $growth)}]
   set depth [expr {min(int(ceil($area / ($density * $width) / $row_height)), $rows)}]
   if {$facing_up} {
     set y0 [expr {$core_y + $low_row * $row_height}]
@@ -101,6 +110,13 @@ dict for {owner macro} $owner_macro {
     set y0 [expr {$y1 - $depth * $row_height}]
   }
   set depth [expr {$depth * $row_height}]
+
+  # A fitted fence keeps the middle of the pin edge
+  if {$fitted && $depth > 0} {
+    set trim [expr {max(0.0, $width - $area / ($density * $depth)) / 2.0}]
+    set x0   [expr {$x0 + round($trim * $dbu)}]
+    set x1   [expr {$x1 - round($trim * $dbu)}]
+  }
 
   # Fence edges on the site grid, so that no cell at an edge sticks out
   set fence_x0 [expr {[$core xMin] + int(ceil(($x0 - [$core xMin]) / double($site_width))) * $site_width}]
