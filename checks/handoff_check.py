@@ -20,6 +20,13 @@ CORNERS = {
 }
 MODES = ("func", "shift")
 
+# Arcs that the shift-mode models must give each scan port
+SHIFT_ARCS = {
+    "scan_in": {"setup_rising", "hold_rising"},
+    "scan_en": {"setup_rising", "hold_rising"},
+    "scan_out": {"rising_edge"},
+}
+
 PIN_LAYERS = {"Metal2", "Metal3"}
 OBSTRUCTED = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"}
 CHIP_LAYER = "TopMetal2"
@@ -66,6 +73,22 @@ def lef_macro(text, design):
 
 def liberty_pins(text):
     return set(re.findall(r'^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)', text, re.M))
+
+
+def liberty_arcs(text):
+    """Timing types of each pin group, by pin name."""
+    arcs = {}
+    for match in re.finditer(r'^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{', text, re.M):
+        depth, end = 1, match.end()
+        while depth and end < len(text):
+            if text[end] == "{":
+                depth += 1
+            elif text[end] == "}":
+                depth -= 1
+            end += 1
+        body = text[match.end():end]
+        arcs[match.group(1)] = set(re.findall(r"timing_type\s*:\s*\"?(\w+)", body))
+    return arcs
 
 
 def liberty_conditions(text):
@@ -127,6 +150,7 @@ def main():
 
     views = [f"{design}.gds", f"{design}.lef", f"{design}.v", f"{design}.pins"]
     views += [f"{design}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+    views += [f"{design}_shift_{corner}.lib" for corner in CORNERS]
     views += [f"{design}_{mode}.sdc" for mode in MODES]
 
     failures = []
@@ -178,13 +202,23 @@ def main():
         check(False, f"{design}.pins: {error}")
 
     for corner, (voltage, temperature) in CORNERS.items():
-        name = f"{design}_{corner}.lib"
-        text = read(name)
-        compare(name, liberty_pins(text))
-        conditions = liberty_conditions(text)
-        check(conditions is not None
-              and abs(conditions[0] - voltage) < 1e-6 and abs(conditions[1] - temperature) < 1e-6,
-              f"{name}: operating conditions {conditions}, expected {voltage} V and {temperature} C")
+        for name in (f"{design}_{corner}.lib", f"{design}_shift_{corner}.lib"):
+            text = read(name)
+            compare(name, liberty_pins(text))
+            conditions = liberty_conditions(text)
+            check(conditions is not None
+                  and abs(conditions[0] - voltage) < 1e-6 and abs(conditions[1] - temperature) < 1e-6,
+                  f"{name}: operating conditions {conditions}, expected {voltage} V and {temperature} C")
+
+        # Shift-mode arcs of every scan port
+        name = f"{design}_shift_{corner}.lib"
+        arcs = liberty_arcs(read(name))
+        scan_ports = sorted(port for port in ports if re.match(r"scan_(in|out|en)\b", port))
+        check(len(scan_ports) > 0, f"{design}.v: no scan ports")
+        for port in scan_ports:
+            wanted = SHIFT_ARCS[re.match(r"(scan_in|scan_out|scan_en)", port).group(1)]
+            found = arcs.get(port, set())
+            check(wanted <= found, f"{name}: {port} has arcs {sorted(found)}, expected {sorted(wanted)}")
 
     # The slow and fast SPEF are the typical one scaled in C, with R kept
     totals = {}

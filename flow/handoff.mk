@@ -56,7 +56,8 @@ HANDOFF_RUN = mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK) && \
               || { tail -n 30 $(HANDOFF_WORK)/$(2).log; rm -f $@; exit 1; }
 
 HANDOFF_FILES = $(addprefix $(HANDOFF_VIEW),.gds .lef .v .pins \
-                  $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc))
+                  $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_shift_%.lib) \
+                  $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc))
 
 # The model script names its library and cell after the base. A revision's
 # model takes the block's own name, as its LEF and netlist do.
@@ -101,5 +102,16 @@ $(HANDOFF_WORK)/func_model.sdc: $(HANDOFF_PROJECT)/constraints/func.sdc
 
 $(HANDOFF_VIEW)_%.lib: $(HANDOFF_VIEW)_%.spef $(HANDOFF_WORK)/func_model.sdc \
     $(HANDOFF_SLOW_LIBS) $(HANDOFF_FAST_LIBS) $(HANDOFF_TYP_LIBS) $(HANDOFF_FLOW)/handoff_model.tcl
-	$(call HANDOFF_RUN,handoff_model.tcl,model_$*,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_WORK)/func_model.sdc)
+	$(call HANDOFF_RUN,handoff_model.tcl,model_$*,HANDOFF_CORNER=$* HANDOFF_MODE=func HANDOFF_SDC=$(HANDOFF_WORK)/func_model.sdc)
+	$(HANDOFF_MODEL_NAME)
+
+# Shift-mode models give the scan ports' arcs at the tester clock, for
+# timing the chains at the chip level. scan_en is free in this mode.
+$(HANDOFF_WORK)/shift_model.sdc: $(HANDOFF_PROJECT)/constraints/shift.sdc
+	mkdir -p $(HANDOFF_WORK)
+	sed '/^ *set_driving_cell /d' $< > $@
+
+$(HANDOFF_VIEW)_shift_%.lib: $(HANDOFF_VIEW)_%.spef $(HANDOFF_WORK)/shift_model.sdc \
+    $(HANDOFF_SLOW_LIBS) $(HANDOFF_FAST_LIBS) $(HANDOFF_TYP_LIBS) $(HANDOFF_FLOW)/handoff_model.tcl
+	$(call HANDOFF_RUN,handoff_model.tcl,model_shift_$*,HANDOFF_CORNER=$* HANDOFF_MODE=shift HANDOFF_SDC=$(HANDOFF_WORK)/shift_model.sdc)
 	$(HANDOFF_MODEL_NAME)

@@ -7,6 +7,9 @@ set corner $::env(HANDOFF_CORNER)
 set view   $::env(HANDOFF_VIEW)
 set libs   $::env(HANDOFF_[string toupper $corner]_LIBS)
 
+# Functional models are named by corner alone, shift models by mode and corner
+set name [expr {$::env(HANDOFF_MODE) eq "func" ? $corner : "$::env(HANDOFF_MODE)_$corner"}]
+
 # One corner per session. With several corners loaded, the fast model takes
 # the slow clock-to-output delays and hides hold misses at the top level.
 foreach lib $libs {
@@ -15,12 +18,12 @@ foreach lib $libs {
 read_db $::env(HANDOFF_ODB)
 read_spef ${view}_$corner.spef
 
-# Functional mode on the built tree, without driving cells
+# The mode's constraints on the built tree, without driving cells
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 
-set model $::env(HANDOFF_WORK)/model_$corner.lib
-write_timing_model -library_name rgbw_demosaic_$corner -cell_name rgbw_demosaic $model
+set model $::env(HANDOFF_WORK)/model_$name.lib
+write_timing_model -library_name rgbw_demosaic_$name -cell_name rgbw_demosaic $model
 
 # ----------------------------------------------------------------------------
 # Operating conditions and supply pins
@@ -63,6 +66,6 @@ if {![regexp -indices {\n\s*nom_voltage[^\n]*\n} $text span]} {
   utl::error FLW 973 "no nom_voltage in the model"
 }
 set at [lindex $span 1]
-set out [open ${view}_$corner.lib w]
+set out [open ${view}_$name.lib w]
 puts -nonewline $out "[string range $text 0 $at]$header[string range $text [expr {$at + 1}] end]"
 close $out
