@@ -78,6 +78,57 @@ def union_area(boxes):
 
 
 # ----------------------------------------------------------------------------
+# Regions: fences, channels outside their fences, spine
+# ----------------------------------------------------------------------------
+
+# Each region is (name, boxes, holes): a fence, a channel less the fences in
+# it, or the spine. Together they tile the free core.
+def layout_regions(block, core, macros, hx, hy):
+    middle = (core[0] + core[2]) / 2
+    west = sorted((m for m in macros if (m[0] + m[2]) / 2 < middle), key=lambda m: m[1])
+    east = sorted((m for m in macros if (m[0] + m[2]) / 2 >= middle), key=lambda m: m[1])
+    if not west or not east:
+        fail("the macros do not form a west and an east column")
+
+    fences = {}
+    for region in block.getRegions():
+        boxes = [rect(b) for b in region.getBoundaries()]
+        if boxes:
+            fences[region.getName()] = boxes
+    if not fences:
+        fail("no fence in the layout")
+
+    regions = []
+    for name, boxes in sorted(fences.items()):
+        regions.append((name, boxes, []))
+
+    for side, column in (("west", west), ("east", east)):
+        if side == "west":
+            x0, x1 = core[0], max(m[2] for m in column) + hx
+        else:
+            x0, x1 = min(m[0] for m in column) - hx, core[2]
+        floor, floor_halo, number = core[1], 0, 0
+        for macro in column + [None]:
+            top = macro[1] - hy if macro else core[3]
+            if top - (floor + floor_halo) > 0:
+                number += 1
+                box = (x0, floor + floor_halo, x1, top)
+                inner = [(max(f[0], box[0]), max(f[1], box[1]), min(f[2], box[2]), min(f[3], box[3]))
+                         for boxes in fences.values() for f in boxes if overlap(f, box) > 0]
+                regions.append((f"{side}_channel_{number}", [box], inner))
+            if macro:
+                floor, floor_halo = macro[3], hy
+        if number != 3:
+            fail(f"{number} channels found in the {side} column, expected 3")
+
+    spine = (max(m[2] for m in west) + hx, core[1], min(m[0] for m in east) - hx, core[3])
+    if spine[2] <= spine[0]:
+        fail("no spine between the macro columns")
+    regions.append(("spine", [spine], []))
+    return regions
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -143,51 +194,7 @@ def main():
     cell_area = sum(area(c) for c in cells)
     utilization = cell_area / free
 
-    # ------------------------------------------------------------------------
-    # Regions: fences, channels outside their fences, spine
-    # ------------------------------------------------------------------------
-
-    middle = (core[0] + core[2]) / 2
-    west = sorted((m for m in macros if (m[0] + m[2]) / 2 < middle), key=lambda m: m[1])
-    east = sorted((m for m in macros if (m[0] + m[2]) / 2 >= middle), key=lambda m: m[1])
-    if not west or not east:
-        fail("the macros do not form a west and an east column")
-
-    fences = {}
-    for region in block.getRegions():
-        boxes = [rect(b) for b in region.getBoundaries()]
-        if boxes:
-            fences[region.getName()] = boxes
-    if not fences:
-        fail(f"no fence in {source}")
-
-    regions = []
-    for name, boxes in sorted(fences.items()):
-        regions.append((name, boxes, []))
-
-    for side, column in (("west", west), ("east", east)):
-        if side == "west":
-            x0, x1 = core[0], max(m[2] for m in column) + hx
-        else:
-            x0, x1 = min(m[0] for m in column) - hx, core[2]
-        floor, floor_halo, number = core[1], 0, 0
-        for macro in column + [None]:
-            top = macro[1] - hy if macro else core[3]
-            if top - (floor + floor_halo) > 0:
-                number += 1
-                box = (x0, floor + floor_halo, x1, top)
-                inner = [(max(f[0], box[0]), max(f[1], box[1]), min(f[2], box[2]), min(f[3], box[3]))
-                         for boxes in fences.values() for f in boxes if overlap(f, box) > 0]
-                regions.append((f"{side}_channel_{number}", [box], inner))
-            if macro:
-                floor, floor_halo = macro[3], hy
-        if number != 3:
-            fail(f"{number} channels found in the {side} column, expected 3")
-
-    spine = (max(m[2] for m in west) + hx, core[1], min(m[0] for m in east) - hx, core[3])
-    if spine[2] <= spine[0]:
-        fail("no spine between the macro columns")
-    regions.append(("spine", [spine], []))
+    regions = layout_regions(block, core, macros, hx, hy)
 
     # ------------------------------------------------------------------------
     # Density
@@ -226,7 +233,8 @@ def main():
     finish(True, figures)
 
 
-try:
-    main()
-except Exception as error:
-    fail(f"crashed: {error!r}")
+if __name__ == "__main__":
+    try:
+        main()
+    except Exception as error:
+        fail(f"crashed: {error!r}")
