@@ -108,9 +108,12 @@ def stage_hashes(description, pins=None):
                 digest.update(open(pins, "rb").read())
             else:
                 digest.update(b"no base pins")
-        # The base's own synthesis does not read the revision's settings
+        # The base's own synthesis and tree stage do not read the revision's
+        # settings
         if name == "synth" and revision:
             wanted = wanted + ["Revision synthesis"]
+        if name == "cts" and revision:
+            wanted = wanted + ["Revision clock tree"]
         for title in wanted:
             if title not in sections:
                 sys.exit(f"stages: flow/config.mk has no section '{title}'")
