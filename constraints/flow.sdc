@@ -12,15 +12,11 @@ source [file join [file dirname $::env(DMS_FLOW_SDC)] func.sdc]
 # ----------------------------------------------------------------------------
 
 # scan_en is released here so that the shift paths between scan flip-flops
-# are timed at the functional clocks and get hold repair. Sign-off times
-# them, and the enable itself, in shift mode at 25 MHz.
+# are timed at the functional clocks and get hold repair. The enable itself
+# is timed at the core clock with the pixel input's budget, well inside the
+# 25 MHz shift cycle at which sign-off's shift mode times it, so that its
+# buffer tree gets setup and hold repair like any other net.
 unset_case_analysis [get_ports scan_en]
 
 set_input_delay {*}$core_arrival -max 3.4 [get_ports scan_en]
 set_input_delay {*}$core_arrival -min 0.0 [get_ports scan_en]
-
-# The enable is static while the functional clocks run, and changes only
-# between shift and capture at the 25 MHz tester clock. Its paths to several
-# thousand scan enable pins are therefore not repaired to the clk period
-# here, but timed in sign-off's shift mode.
-set_false_path -from [get_ports scan_en]

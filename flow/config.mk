@@ -159,8 +159,15 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/regions.tcl
 export PRE_IO_PLACEMENT_TCL         = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL        = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL        = $(FLOW_DIR)/place_repair.tcl
-export PRE_RESIZE_TCL               = $(FLOW_DIR)/tie_share.tcl
+export PRE_RESIZE_TCL               = $(FLOW_DIR)/scan_enable_tree.tcl
 export DMS_TIE_CELLS                = sg13g2_tiehi sg13g2_tielo
+
+# The resize hook shares the ties and then builds the scan enable as a tree,
+# eight sinks to a driver, before repair_design sees it. Timing-driven
+# placement strung it through up to 69 buffers, 3.9 ns over the shift
+# cycle in sign-off (run R28).
+export DMS_SCAN_ENABLE_FANOUT       = 8
+export DMS_SCAN_ENABLE_BUFFERS      = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 
 # Routability mode inflated the cells by about 60% against the SRAM channels
 # and left the spine with hot spots that hold repair could not legalize.
@@ -182,11 +189,6 @@ ifeq ($(FLOW_VARIANT),hr)
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/base_pins.tcl
 export DMS_BASE_PINS        = $(WORK_HOME)/results/ihp-sg13g2/rgbw_demosaic/base/3_2_place_iop.tcl
 
-# The resize hook shares the ties and then builds the scan enable as a tree,
-# eight sinks to a driver, before repair_design sees it.
-export PRE_RESIZE_TCL          = $(FLOW_DIR)/scan_enable_tree.tcl
-export DMS_SCAN_ENABLE_FANOUT  = 8
-export DMS_SCAN_ENABLE_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 endif
 
 # ----------------------------------------------------------------------------

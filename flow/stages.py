@@ -35,7 +35,7 @@ STAGES = [
      ["Floorplan"]),
     ("place", "3_", "3_place.odb",
      ["flow/regions.tcl", "flow/pins.tcl", "flow/scan_stitch.tcl", "flow/place_repair.tcl",
-      "flow/tie_share.tcl"],
+      "flow/tie_share.tcl", "flow/scan_enable_tree.tcl"],
      ["Placement", "Repair margins"]),
     ("cts", "4_", "4_cts.odb",
      ["flow/clock_tree.tcl", "flow/post_cts.tcl", "flow/clock_balance.tcl", "flow/buffer_chains.tcl",
@@ -93,7 +93,7 @@ def stage_hashes(description, pins=None):
         patterns = synth_inputs(description, inputs) if name == "synth" else inputs
         # A revision's pins come from the base's pin placement
         if name == "place" and revision:
-            patterns = patterns + ["flow/base_pins.tcl", "flow/scan_enable_tree.tcl"]
+            patterns = patterns + ["flow/base_pins.tcl"]
             wanted = wanted + ["Revision placement"]
         for pattern in patterns:
             paths = sorted(glob.glob(os.path.join(PROJECT, pattern)))

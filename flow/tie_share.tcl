@@ -5,13 +5,15 @@
 
 # Every kit flip-flop has a reset pin, so each register without a reset gets
 # its own tie cell at the floorplan, over 6,000 of them. Once the cells are
-# placed, ties of one kind within a 60 um square share one cell, up to the
-# kit's fanout limit of 8. Squares of 30 um left 1,893 ties, most of them
-# with spare fanout (run R08). Ties that drive a port are left alone.
+# placed, ties of one kind within a square (60 um unless the flow sets
+# DMS_TIE_SQUARE) share one cell, up to the kit's fanout limit of 8. Squares
+# of 30 um left 1,893 ties, most of them with spare fanout (run R08). Ties
+# that drive a port are left alone.
 
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
-set bucket     [expr {60 * $dbu}]
+set square     [expr {[info exists ::env(DMS_TIE_SQUARE)] ? $::env(DMS_TIE_SQUARE) : 60}]
+set bucket     [expr {$square * $dbu}]
 set fanout     8
 set tie_cells  $::env(DMS_TIE_CELLS)
 

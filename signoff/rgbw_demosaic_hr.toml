@@ -7,6 +7,10 @@ include  = "signoff/rgbw_demosaic_hr.limits.toml"
 design   = "eco/hr/design.json"
 patience = 3
 
+# The two clocks keep one phase in both modes: axil_clk is clk divided by two
+# in function, and the tester drives both ports in phase in shift.
+related_clocks = [["axil_clk", "clk"]]
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/rgbw_demosaic/hr/1_2_yosys.v"
 odb   = "build/flow/results/ihp-sg13g2/rgbw_demosaic/hr/6_final.odb"
