@@ -189,6 +189,19 @@ ifeq ($(FLOW_VARIANT),hr)
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/base_pins.tcl
 export DMS_BASE_PINS        = $(WORK_HOME)/results/ihp-sg13g2/rgbw_demosaic/base/3_2_place_iop.tcl
 
+# Fences sized for the density that they reach after the tree stage. The
+# ties that the resize hook shares are left out, the tree stage adds about
+# 40% to a fence (hold cells at the SRAM inputs, clock buffers), and each
+# fence keeps the middle of its pin edge at the fitted width. At the base's
+# sizing the fences ended near 0.56 while the channels beside them passed
+# 0.65 (run HR28).
+export DMS_REGION_DENSITY = 0.63
+export DMS_REGION_GROWTH  = 0.40
+export DMS_REGION_SKIP    = sg13g2_tiehi sg13g2_tielo
+export DMS_REGION_FIT     = 1
+
+# Ties shared over 120 um squares, which cut them from 1,420 to 1,206
+export DMS_TIE_SQUARE     = 120
 endif
 
 # ----------------------------------------------------------------------------
@@ -239,7 +252,17 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 \
 # Revision clock tree
 # ----------------------------------------------------------------------------
 
+# The tree builder gave every level sg13g2_buf_8, 1,668 of them in HR28.
+# The leaves take sg13g2_buf_4 here, and the repair after the tree keeps a
+# margin of 30% instead of 60% on slew and capacitance. Together they cut
+# the area after the tree by about 10,500 um2 (trial HR34).
 ifeq ($(FLOW_VARIANT),hr)
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 \
+                  -distance_between_buffers 300 -repair_clock_nets -apply_ndr none \
+                  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+                  -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load
+export DMS_TREE_SLEW_MARGIN = 30
+export DMS_TREE_CAP_MARGIN  = 30
 endif
 
 # ----------------------------------------------------------------------------
