@@ -15,7 +15,7 @@ working concrete cases through it. A second reading of the plan added the
 cases R-1 to R-5. The plan of the highlight-recovery revision was reviewed
 in the same way, against the requirements, the specification and its plan
 alone, before its RTL was written, and gave the cases HR-1 to HR-7. The
-table gives each failing case, its severity, the fix and the test or run
+review of release 1.0 gave the case RR-1. The table gives each failing case, its severity, the fix and the test or run
 that covers it. A bench run is named by its plusarg (``+test=NAME``).
 
 .. list-table::
@@ -197,3 +197,15 @@ that covers it. A bench run is named by its plusarg (``+test=NAME``).
        1 to 11 at 7, and the table keeps every entry up to 11
        (specification 8.3).
      - Bench ``hr_corners``
+   * - RR-1
+     - No run timed the scan enable. The flow's SDC false-paths ``scan_en``
+       and both sign-off modes fixed it by case analysis, while in the
+       base's tree database it reaches 6,472 sinks through up to 69 buffers
+       in series.
+     - Serious
+     - Shift mode leaves ``scan_en`` free with a 0 to 10 ns input delay, so
+       sign-off checks setup and hold from the port at 25 MHz at both
+       corners. The revision's placement builds the enable as a tree, eight
+       sinks to a driver (specification 7.2, integration notes 5).
+     - Sign-off ``timing`` in shift mode on both released layouts, and
+       ``make scan-enable-report``

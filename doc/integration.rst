@@ -62,10 +62,82 @@ cycles that the statistics block needs.
 ======
 
 ``scan_mode`` and ``scan_en`` must be held low in functional mode. In test
-mode ``scan_mode`` bypasses the two reset synchronizers, and ``scan_en`` opens
-every clock gate. Eight chains run from ``scan_in[7:0]`` to
-``scan_out[7:0]``. The SRAM BIST ports are tied inactive inside the block.
+mode ``scan_mode`` is held high for the whole test and bypasses the two
+reset synchronizers. ``scan_en`` high selects the scan data at every scan
+flip-flop and opens every clock gate through its test enable, and low
+returns them to their functional inputs for the capture cycle.
 
+5.1 Chains
+----------
+
+Every flip-flop is a scan flip-flop on one of eight chains. Chains 0 to 6
+hold the ``clk`` flip-flops in seven strips of equal length from west to
+east, and chain 7 holds the ``axil_clk`` flip-flops. The chains of each
+revision are stitched by the flow from the placed layout, so their lengths
+below are those of the released layouts.
+
+=========  ============  ===============  ================  ==============================
+Chain      Clock         Base length      Revision length   Ports
+=========  ============  ===============  ================  ==============================
+0 to 5     ``clk``       896 each         990 each          ``scan_in[n]``, ``scan_out[n]``
+6          ``clk``       896              991               ``scan_in[6]``, ``scan_out[6]``
+7          ``axil_clk``  163              182               ``scan_in[7]``, ``scan_out[7]``
+Total                    6,435            7,113
+=========  ============  ===============  ================  ==============================
+
+The tester drives both clock ports at 25 MHz in phase, so chain 7 shifts on
+``axil_clk`` in step with the others. ``scan_in`` and ``scan_en`` may change
+from 0 to 10 ns after a rising clock edge at the block's registers, and
+``scan_out`` is valid from 0 to 10 ns after that edge until the next one.
+Sign-off times shift and capture in both revisions with these windows, and
+the shift-mode Liberty views (section 7) carry the same arcs.
+
+5.2 Scan Enable
+---------------
+
+``scan_en`` fans out to the scan enable of every scan flip-flop and the test
+enable of every clock gate. Sign-off times it in shift mode, setup and hold
+at the slow and fast corners, from the port with its 0 to 10 ns window. The
+table gives its depth and insertion delay on each released layout, from
+``make scan-enable-report`` with sign-off's parasitics.
+
+==================  ====================  ====================
+Figure              Base                  Revision
+==================  ====================  ====================
+Sinks               SINKS_BASE            SINKS_HR
+Buffers             BUF_BASE              BUF_HR
+Depth               DEPTH_BASE            DEPTH_HR
+Latest, slow        LATE_BASE             LATE_HR
+Earliest, fast      EARLY_BASE            EARLY_HR
+==================  ====================  ====================
+
+The enable therefore settles at every pin well within one shift cycle of
+40 ns. One full shift cycle between the last shift edge and the capture
+edge, and one between the capture edge and the first shift edge, is enough
+in both revisions.
+
+5.3 Resets
+----------
+
+``rst_n`` and ``axil_rst_n`` must be held high during shift and capture.
+With ``scan_mode`` high they reach the clear pin of every flip-flop without
+the synchronizers, so a low pulse empties the chains. Sign-off's shift mode
+holds both at 1.
+
+5.4 SRAMs in Capture
+--------------------
+
+The SRAMs' BIST ports are tied inactive inside the block, and the macros are
+not tested through the chains. Their functional port stays live in test
+mode: enable, write and address come from scan flip-flops of each line
+buffer, so the macro may read or write any word during shift and capture.
+``A_DOUT[59:0]`` of each SRAM reaches the 60 scan flip-flops of its line
+buffer's capture register through a clock gate, which loads in the capture
+cycle whenever the scanned-in state sets its enable. Those 600 flip-flops
+then hold data that the patterns cannot predict, and the tester must mask
+them in every pattern that captures. ``A_DOUT[63:60]`` reaches no
+flip-flop, and the write data ``A_DIN`` is observed only through the macro,
+so faults on it are not covered by scan.
 6 Supplies
 ==========
 
@@ -112,8 +184,9 @@ SPEF                Typical: the flow's nominal extraction, equal net for net
                     kept, as the sign-off corners do
 Liberty             Slow, typical and fast timing models in functional mode,
                     each written in a session of its own from the SPEF of its
-                    corner. The checks are scalar, and the models carry no
-                    shift-mode arcs
+                    corner, and the same three in shift mode at 25 MHz with
+                    the arcs of ``scan_in``, ``scan_out`` and ``scan_en``.
+                    The checks are scalar
 SDC                 One file a mode, with the port budgets counted from the
                     mean clock arrival of the routed tree
 Pin order           Edge and order of every pin

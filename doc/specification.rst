@@ -413,6 +413,9 @@ Every register group that moves on a strobe is clocked through a
 ``scan_en``, so the gates are transparent while scan shifts. Every flip-flop
 becomes a scan flip-flop in one of eight chains, stitched after placement.
 The ``scan_out`` ports are driven low in the RTL and rewired by the stitch.
+Sign-off times ``scan_en`` from its port in shift mode at 25 MHz, and the
+revision's layout builds it as a placed buffer tree of bounded depth
+(integration notes, section 5).
 
 8 Highlight Recovery
 ====================

@@ -8,7 +8,7 @@ set view   $::env(HANDOFF_VIEW)
 set libs   $::env(HANDOFF_[string toupper $corner]_LIBS)
 
 # Functional models are named by corner alone, shift models by mode and corner
-set name [expr {$::env(HANDOFF_MODE) eq "func" ? $corner : "$::env(HANDOFF_MODE)_$corner"}]
+set view_name [expr {$::env(HANDOFF_MODE) eq "func" ? $corner : "$::env(HANDOFF_MODE)_$corner"}]
 
 # One corner per session. With several corners loaded, the fast model takes
 # the slow clock-to-output delays and hides hold misses at the top level.
@@ -22,8 +22,8 @@ read_spef ${view}_$corner.spef
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 
-set model $::env(HANDOFF_WORK)/model_$name.lib
-write_timing_model -library_name rgbw_demosaic_$name -cell_name rgbw_demosaic $model
+set model $::env(HANDOFF_WORK)/model_$view_name.lib
+write_timing_model -library_name rgbw_demosaic_$view_name -cell_name rgbw_demosaic $model
 
 # ----------------------------------------------------------------------------
 # Operating conditions and supply pins
@@ -66,6 +66,6 @@ if {![regexp -indices {\n\s*nom_voltage[^\n]*\n} $text span]} {
   utl::error FLW 973 "no nom_voltage in the model"
 }
 set at [lindex $span 1]
-set out [open ${view}_$name.lib w]
+set out [open ${view}_$view_name.lib w]
 puts -nonewline $out "[string range $text 0 $at]$header[string range $text [expr {$at + 1}] end]"
 close $out
