@@ -255,7 +255,9 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 \
 # The tree builder gave every level sg13g2_buf_8, 1,668 of them in HR28.
 # The leaves take sg13g2_buf_4 here, and the repair after the tree keeps a
 # margin of 30% instead of 60% on slew and capacitance. Together they cut
-# the area after the tree by about 10,500 um2 (trial HR34).
+# the area after the tree by about 10,500 um2 (trial HR34). Repeaters 500 um
+# apart instead of 400 cut another 10,500 um2, most of it in the channels
+# (trial HR37).
 ifeq ($(FLOW_VARIANT),hr)
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 \
                   -distance_between_buffers 300 -repair_clock_nets -apply_ndr none \
@@ -263,6 +265,7 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 \
                   -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load
 export DMS_TREE_SLEW_MARGIN = 30
 export DMS_TREE_CAP_MARGIN  = 30
+export DMS_MAX_WIRE_LENGTH  = 500
 endif
 
 # ----------------------------------------------------------------------------
