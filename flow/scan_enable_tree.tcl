@@ -142,6 +142,8 @@ while {1} {
     utl::error FLW 953 "no master $master_name"
   }
 
+  # A net named as its driver made sign-off's parasitics check lose the
+  # net in the SPEF name map (run R29), so each net takes a suffix.
   set next [dict create]
   set count 0
   dict for {fence part} $members {
@@ -149,7 +151,7 @@ while {1} {
       set name "scan_enable_l${level}_$count"
       incr count
       set buffer [odb::dbInst_create $block $master $name]
-      set net    [odb::dbNet_create $block $name]
+      set net    [odb::dbNet_create $block ${name}_net]
       [$buffer findITerm X] connect $net
       foreach member $group {
         [lindex $member 0] connect $net
