@@ -3,9 +3,9 @@
 .. Where the revision's area grows, and trials at the tree stage
 .. ==========================================================================
 
-=============================================
-HR30 to HR35: Revision Area and Density Trials
-=============================================
+==============================================
+HR30 to HR37: Revision Area and Density Trials
+==============================================
 
 1 Growth of HR28
 ================
@@ -50,7 +50,8 @@ them passed 0.65.
 Each trial ran the tree stage from a placement of the revision and was
 judged with ``checks/density.py`` on ``4_cts.odb``. Clock figures are the
 flow's own estimate after the balance (latest arrival and skew of ``clk``
-at the slow corner). Tree stages of HR30 to HR35 ran at four threads.
+at the slow corner). Tree stages of HR30 to HR35, and HR37's trial before
+its routed run, ran at four threads.
 
 ======  ============================================================  =======  ========  ======  ======  =============
 Trial   Change against HR28                                           Util.    Densest   Over    Latest  Skew (ns)
@@ -62,6 +63,7 @@ HR32    HR30 and a 30% repair margin after the tree                   0.647    0
 HR33    enable tree; ``sg13g2_buf_4`` at every tree level; 30%        0.629    0.657     2       2.910   0.365
 HR34    enable tree; ``sg13g2_buf_4`` leaves only; 30%                0.630    0.660     1       2.642   0.326
 HR35    HR34, fences fitted with 40% growth, ties over 120 um          0.629    0.646     0       2.554   0.303
+HR37    HR35 and repeaters 500 um apart after the tree                0.623    0.646     0       2.554   0.303
 ======  ============================================================  =======  ========  ======  ======  =============
 
 HR30's fences, six rows deep, were too small for what the tree adds (0.66
@@ -82,6 +84,11 @@ The enable tree replaces 1,086 buffers of timing-driven placement with
 1,041 of its own (902 ``sg13g2_buf_1``, 121 ``sg13g2_buf_2``, 16
 ``sg13g2_buf_4``, 2 ``sg13g2_buf_8``), for 400 um2 less, and timing-driven
 placement is unchanged by it: HR33's ``3_3_place_gp.odb`` equals HR28's.
+
+HR37 took HR35's tree stage with the long nets repaired at 500 um instead
+of 400. It cut 10,500 um2 more, most of it in the channels, which fell to
+0.631 (west channel 1) and below, while the fences stayed at up to 0.646.
+HR36 is HR35 routed, and HR37 was routed beside it.
 
 3 Module Areas
 ==============
