@@ -169,8 +169,11 @@ clean-flow:
 # Model, bench and landing checks
 # ----------------------------------------------------------------------------
 
+# The interpreter of the model's tests, which need pytest and numpy
+PYTHON ?= python3
+
 test: $(SOURCES)
-	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  -j $(NUM_CORES) --out $(FUNCTION_OUT)
 
