@@ -90,6 +90,18 @@ def owner_of(name):
     return match.group(1) if match else None
 
 
+# A driver of the scan enable tree may join a fence when every load that it
+# drives lies in that fence.
+def serves_only(inst, members):
+    if not inst.getName().startswith("scan_enable_"):
+        return False
+    loads = []
+    for output in inst.getITerms():
+        if output.isOutputSignal() and output.getNet() is not None:
+            loads += [sink.getInst() for sink in output.getNet().getITerms() if sink.isInputSignal()]
+    return bool(loads) and all(load.getName() in members for load in loads)
+
+
 def master_area(master):
     return master.getWidth() * master.getHeight()
 
@@ -275,7 +287,8 @@ def check_regions(block, macros, channels, core, dbu):
         box = boxes[0]
         members = [i for g in region.getGroups() for i in g.getInsts()]
         strays = [i.getName() for i in members if not any(inside(rect(i.getBBox()), b) for b in boxes)]
-        mine = all(owner_of(i.getName()) == owner for i in members)
+        names = {i.getName() for i in members}
+        mine = all(owner_of(i.getName()) == owner or serves_only(i, names) for i in members)
         m = rect(macro.getBBox())
         edges = pin_edge(macro)
         facing = box[0] >= m[0] - dbu and box[2] <= m[2] + dbu and \
