@@ -101,20 +101,25 @@ at the slow and fast corners, from the port with its 0 to 10 ns window. The
 table gives its depth and insertion delay on each released layout, from
 ``make scan-enable-report`` with sign-off's parasitics.
 
-==================  ====================  ====================
-Figure              Base                  Revision
-==================  ====================  ====================
-Sinks               SINKS_BASE            SINKS_HR
-Buffers             BUF_BASE              BUF_HR
-Depth               DEPTH_BASE            DEPTH_HR
-Latest, slow        LATE_BASE             LATE_HR
-Earliest, fast      EARLY_BASE            EARLY_HR
-==================  ====================  ====================
+==========================  ====================  ====================
+Figure                      Base (R30)            Revision (HR38)
+==========================  ====================  ====================
+Sinks                       6,476                 7,156
+Buffers                     1,017                 1,076
+Buffers in series, at most  15                    11
+Latest arrival, slow        4.42 ns               3.48 ns
+Earliest arrival, fast      0.53 ns               0.62 ns
+==========================  ====================  ====================
 
-The enable therefore settles at every pin well within one shift cycle of
-40 ns. One full shift cycle between the last shift edge and the capture
-edge, and one between the capture edge and the first shift edge, is enough
-in both revisions.
+The sinks are the scan enable pins of the scan flip-flops, the test enables
+of the clock gates and a few antenna diodes. The tree has four levels of
+drivers, and repair adds repeaters on its long upper nets and delay cells
+for hold.
+
+With the tester's window of up to 10 ns, the enable therefore settles at
+every pin about 26 ns before the next clock edge. One full shift cycle
+between the last shift edge and the capture edge, and one between the
+capture edge and the first shift edge, is enough in both revisions.
 
 5.3 Resets
 ----------

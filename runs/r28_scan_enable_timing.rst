@@ -10,7 +10,7 @@ R28: Scan Enable Timed on the Base
 1 Run
 =====
 
-``make signoff`` for the base on commit ``0cc9a5a``, in a build rebuilt
+``make signoff`` for the base on commit ``9293782``, in a build rebuilt
 from a clean checkout earlier in the same session. The flow stages gave
 R26's databases again, byte for byte (SHA-1 ``7a4a27e`` for
 ``3_place.odb``, ``fe96876`` for ``4_cts.odb``, ``974e2de`` for

@@ -41,6 +41,9 @@ R24     d91206b   sign-off        +0.081     0          +0.017     0           0
 R25     1fcd649   detailed route  --         --         --         0           --     --
 R26     0dc027e   sign-off        +0.096     0          +0.020     0           0      912,442
 R27     99ffd1b   sign-off        +0.096     0          +0.020     0           0      912,442
+R28     9293782   sign-off        -3.924     -171.1     -0.061     0           0      912,442
+R29     9b0acf3   sign-off        +0.113     0          +0.020     0           --     910,805
+R30     0ff8924   sign-off        +0.113     0          +0.020     0           0      910,805
 ======  ========  ==============  =========  =========  =========  ==========  =====  =============
 
 R09 is a study of R08's routed layout, and its figures are those of the
@@ -54,8 +57,15 @@ placement, and R23 on R22's tree (records ``r22_fence_join.rst`` and
 (``r24_eco_library_limits.rst``, ``r25_pad_removal_crash.rst`` and
 ``r26_route_clock.rst``). R25 stopped with a segmentation fault in the
 ECO's first incremental detailed route, so it has no timing figures. R26 is
-the released base layout. R27 rebuilt the base from a clean checkout and
-gave R26's databases byte for byte (``r27_clean_rebuild.rst``).
+the base layout of release 1.0. R27 rebuilt the base from a clean checkout
+and gave R26's databases byte for byte (``r27_clean_rebuild.rst``). R28
+timed R26 again with the scan enable free in shift mode, where its WNS and
+TNS are those of shift mode and its hold that of shift mode at the fast
+corner (``r28_scan_enable_timing.rst``). R29 built the base with the enable
+tree and was stopped in its record run's DRC (``r29_net_names.rst``), and
+R30, the same layout with the tree's nets renamed, is the released base
+layout (``hr38_release_layout.rst``). From R28 on the WNS and hold columns
+come from sign-off's slack check.
 
 The runs of the highlight-recovery revision are named HR and numbered in
 the same sequence. The table gives them on the same terms.
@@ -75,6 +85,15 @@ HR26    1fcd649   clock tree      --         --         --         --          -
 HR27    0dc027e   sign-off        +0.113     0          +0.020     0           0      1,026,397
 HR28    ca03597   sign-off        +0.037     0          +0.021     0           0      979,613
 HR29    05691df   sign-off        +0.103     0          +0.019     0           0      971,290
+HR30    9293782   clock tree      --         --         --         --          --     997,047
+HR31    9293782   clock tree      --         --         --         --          --     1,012,368
+HR32    9293782   clock tree      --         --         --         --          --     992,796
+HR33    9293782   clock tree      --         --         --         --          --     965,246
+HR34    9293782   clock tree      --         --         --         --          --     967,554
+HR35    9293782   clock tree      --         --         --         --          --     966,005
+HR36    43a1cfc   detailed route  --         --         --         --          --     --
+HR37    b8ce998   detailed route  --         --         --         --          --     --
+HR38    0ff8924   sign-off        +0.053     0          +0.021     0           0      958,856
 ======  ========  ==============  =========  =========  =========  ==========  =====  =============
 
 HR15 synthesized to 100,607 instances and was stopped in the tree stage,
@@ -96,5 +115,11 @@ ECO of R24 and R26 (``hr25_library_limits.rst``), and HR26 was stopped in its
 tree stage. HR25 was released before HR28, and HR27 missed one antenna net.
 HR28 rebuilt the revision on the Q-only flip-flop from synthesis, and HR29
 took its placement with a longer repeater spacing after the tree
-(``hr28_register_area.rst``). HR28 is the released revision layout, and the
-flow of the final commit rebuilds it.
+(``hr28_register_area.rst``). HR28 was the revision layout of release 1.0.
+
+HR30 to HR35 were trials of the tree stage on the working trees of the
+commits given, with the revision settings of each trial, and their area is
+that after the tree stage (``hr30_density_trials.rst``). HR36 and HR37
+routed the settings of HR35 and HR37's trial and were stopped in detailed
+routing for R29's net names. HR38 is the released revision layout
+(``hr38_release_layout.rst``).
