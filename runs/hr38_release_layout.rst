@@ -13,8 +13,8 @@ R30 and HR38: Released Layouts
 R30 is ``make finish`` for the base on commit ``0ff8924``, eight threads,
 in a fresh checkout whose build held only R29's synthesis and floorplan,
 which that commit keeps. HR38 is ``make REVISION=hr finish`` on the same
-commit in another fresh checkout, from the revision's synthesis and
-floorplan, with the revision settings of trials HR35 and HR37. Both then
+commit in another fresh checkout, on HR36's synthesis and floorplan, which
+it keeps too, with the revision settings of trials HR35 and HR37. Both then
 went through ``signoff run --record`` on the checks that give the recorded
 figures, ``make signoff`` in their own checkout, and ``signoff run
 --release`` in the project's checkout.

@@ -28,8 +28,8 @@ delivered.
 The table gives every target against the released layout of each revision
 and the run that measured it: R30 for the base and HR38 for the revision,
 each through `signoff run` in both modes, the project's own checks and
-`signoff run --release`. Both release runs printed `SIGNOFF PASS`. The base is signed
-off. The revision passes every item of the sign-off command and every
+`signoff run --release`. Both release runs printed `SIGNOFF PASS`. The
+base is signed off. The revision passes every item of the sign-off command and every
 project check but one: west channel 2 is 0.009 over the project's region
 density budget after routing, so the revision is released from HR38 but not
 counted as signed off, and the miss stands in `signoff/pending` with its
@@ -62,10 +62,10 @@ figure.
 ## State
 
 The figures come from the runs of release 1.1: R30 for the base and HR38
-for the revision, both built on commit `0ff8924`, the base from its
-synthesis in a fresh checkout and the revision from its synthesis in
-another, and from their record, sign-off and release runs on the later
-commits, which change no input of either revision's flow stages. The base's
+for the revision, each built on commit `0ff8924` in a fresh checkout from
+placement on, on the synthesis and floorplan of earlier runs with the same
+inputs (R29, HR36), and from their record, sign-off and release runs on the
+later commits, which change no input of either revision's flow stages. The base's
 placement came out equal (SHA-1) in R30, in HR38's build and in CI. During
 R30's detailed routing its build lost the global-route stage's files to a
 stray stage preparation, and the flow went on from the routed database
