@@ -69,9 +69,9 @@ later commits, which change no input of either revision's flow stages. The base'
 placement came out equal (SHA-1) in R30, in HR38's build and in CI. During
 R30's detailed routing its build lost the global-route stage's files to a
 stray stage preparation, and the flow went on from the routed database
-(`runs/hr38_release_layout.rst`). CI on a clean checkout of `4041398`
-(empty HOME) passed, at low priority beside the release runs, in 60
-minutes. The bench, coverage and mutant figures come from the current
+(`runs/hr38_release_layout.rst`). CI on a clean checkout of `56f0f98`
+(empty HOME) passed in 22 minutes, and its placements of both revisions
+were R30's and HR38's byte for byte. The bench, coverage and mutant figures come from the current
 commit.
 
 RTL freeze: the base RTL is frozen at commit `260d5de`. Its synthesized
