@@ -6,8 +6,8 @@
 kind  = "block"
 kit   = "ihp-sg13g2"
 
-# Ceiling at twice the planned 30,000 instances
-cells = 60000
+# Planned size of the statement of work
+cells = 30000
 
 [limits]
 ir_drop_pct = 3.0

@@ -6,8 +6,8 @@
 kind  = "block"
 kit   = "ihp-sg13g2"
 
-# Ceiling at twice the planned 32,400 instances (30,000 and 8% more)
-cells = 64800
+# Planned size: 30,000 and 8% more
+cells = 32400
 
 [limits]
 ir_drop_pct = 3.0
