@@ -124,13 +124,13 @@ The ratio is ``S / SW`` in 12-bit Q1.11, from a 12-bit reciprocal:
 ::
 
    if SW == 0:
-       ratio = 683                          (1/3, fixed)
+       ratio = 683                              (1/3, fixed)
    else:
-       e     = lead(SW)                     (0 to 15)
-       mant  = floor(SW * 2^(11-e))         (2048 to 4095)
-       s     = min(4095, floor(S * 2^(11-e)))
-       recip = floor((2^23 - 1) / mant)     (2048 to 4095)
-       ratio = (s * recip) >> 12            (0 to 4094)
+       e     = lead(SW)                         (0 to 15)
+       mant  = floor(SW * 2^(11-e))             (2048 to 4095)
+       s     = min(8191, floor(S * 2^(11-e)))   (0 to 8191)
+       recip = floor((2^23 - 1) / mant)         (2048 to 4095)
+       ratio = min(4095, (s * recip) >> 12)     (0 to 4095)
 
    est = min(4095, (Wc * ratio + 1024) >> 11)
 

@@ -20,6 +20,8 @@ LAYOUT = np.array([
 ])
 
 PIXEL_MAX      = 4095
+RATIO_MAX      = 4095
+SCALED_MAX     = 8191
 FIXED_RATIO    = 683
 RECIPROCAL_TOP = (1 << 23) - 1
 WEIGHT_MAX     = 15
@@ -142,9 +144,9 @@ def channel_ratio(S, SW):
     divisor = np.where(SW == 0, 1, SW)
     e = lead(divisor)
     mant = scale(divisor, e)
-    s = np.minimum(PIXEL_MAX, scale(S, e))
+    s = np.minimum(SCALED_MAX, scale(S, e))
     recip = reciprocal(mant)
-    ratio = (s * recip) >> 12
+    ratio = np.minimum(RATIO_MAX, (s * recip) >> 12)
     return np.where(SW == 0, FIXED_RATIO, ratio)
 
 

@@ -112,11 +112,11 @@ module axil_regs (
   logic [31:0] held_data;
   logic [3:0]  held_strobe;
 
-  // The readies use the asynchronous reset directly so that they drop at once
-  // and accept again at the first edge after release.
-  assign s_axil_awready = axil_rst_n_async & ~address_held & ~s_axil_bvalid;
-  assign s_axil_wready  = axil_rst_n_async & ~data_held & ~s_axil_bvalid;
-  assign s_axil_arready = axil_rst_n_async & ~s_axil_rvalid;
+  // The readies drop at once with the asynchronous reset, and rise only when
+  // the synchronous copy has also released the register file.
+  assign s_axil_awready = axil_rst_n_async & axil_rst_n_sync & ~address_held & ~s_axil_bvalid;
+  assign s_axil_wready  = axil_rst_n_async & axil_rst_n_sync & ~data_held & ~s_axil_bvalid;
+  assign s_axil_arready = axil_rst_n_async & axil_rst_n_sync & ~s_axil_rvalid;
 
   assign address_take    = s_axil_awvalid & s_axil_awready;
   assign data_take       = s_axil_wvalid & s_axil_wready;

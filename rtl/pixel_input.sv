@@ -47,13 +47,14 @@ module pixel_input
   logic                  in_last;
   logic [PIXEL_BITS-1:0] in_data;
 
+  // A beat is taken only once both copies of the reset have released
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
       in_user  <= 1'b0;
       in_last  <= 1'b0;
     end else begin
-      in_valid <= s_axis_tvalid;
+      in_valid <= s_axis_tvalid & rst_n_sync;
       in_user  <= s_axis_tuser;
       in_last  <= s_axis_tlast;
     end

@@ -30,9 +30,9 @@ module ratio_unit
   // Operands that give ratio 683 through the reciprocal and the ratio
   // multiply for an empty channel, and 2048 (unity) for a native centre
   localparam logic [11:0] EMPTY_MANTISSA  = 12'd2048;
-  localparam logic [11:0] EMPTY_SCALED    = 12'd684;
+  localparam logic [12:0] EMPTY_SCALED    = 13'd684;
   localparam logic [11:0] NATIVE_MANTISSA = 12'd4093;
-  localparam logic [11:0] NATIVE_SCALED   = 12'd4095;
+  localparam logic [12:0] NATIVE_SCALED   = 13'd4095;
 
   if (WEIGHT_STAGES != WEIGHT_LATENCY || ESTIMATE_STAGES != RATIO_LATENCY) begin : g_depth_check
     $error("ratio_unit stages do not match the package latencies");
@@ -204,11 +204,11 @@ module ratio_unit
 
   logic [3:0]  leading_zeros;
   logic [15:0] white_shifted;
-  logic [15:0] raw_shifted;
+  logic [16:0] raw_shifted;
   logic [15:0] white_smear;
   logic        raw_overflow;
   logic [11:0] mantissa_next;
-  logic [11:0] scaled_raw_next;
+  logic [12:0] scaled_raw_next;
 
   always_comb begin
     leading_zeros = 4'd15;
@@ -219,7 +219,8 @@ module ratio_unit
     end
   end
 
-  // S * 2^(11-e) saturates when S has a bit above the lead of SW
+  // S * 2^(11-e) keeps 13 bits, and saturates when S has a bit more than
+  // one place above the lead of SW
   always_comb begin
     for (int bit_index = 0; bit_index < 16; bit_index++) begin
       white_smear[bit_index] = |(white_sum >> bit_index);
@@ -227,8 +228,8 @@ module ratio_unit
   end
 
   assign white_shifted = white_sum << leading_zeros;
-  assign raw_shifted   = raw_sum << leading_zeros;
-  assign raw_overflow  = |(raw_sum & ~white_smear);
+  assign raw_shifted   = 17'(raw_sum) << leading_zeros;
+  assign raw_overflow  = |(raw_sum & ~{white_smear[14:0], 1'b1});
 
   always_comb begin
     if (native_2) begin
@@ -239,7 +240,7 @@ module ratio_unit
       scaled_raw_next = EMPTY_SCALED;
     end else begin
       mantissa_next   = white_shifted[15:4];
-      scaled_raw_next = raw_overflow ? 12'd4095 : raw_shifted[15:4];
+      scaled_raw_next = raw_overflow ? 13'd8191 : raw_shifted[16:4];
     end
   end
 
@@ -250,7 +251,7 @@ module ratio_unit
   end
 
   // Scaled raw sum, held across the reciprocal
-  logic [RECIPROCAL_LATENCY:0][11:0] scaled_raw_delay;
+  logic [RECIPROCAL_LATENCY:0][12:0] scaled_raw_delay;
 
   always_ff @(posedge gated_clk) begin
     scaled_raw_delay <= {scaled_raw_delay[RECIPROCAL_LATENCY-1:0], scaled_raw_next};
@@ -270,13 +271,13 @@ module ratio_unit
     .result   (reciprocal_value)
   );
 
-  logic [23:0] ratio_product;
+  logic [24:0] ratio_product;
   logic [11:0] ratio;
 
   assign ratio_product = scaled_raw_delay[RECIPROCAL_LATENCY] * reciprocal_value;
 
   always_ff @(posedge gated_clk) begin
-    ratio <= ratio_product[23:12];
+    ratio <= ratio_product[24] ? 12'd4095 : ratio_product[23:12];
   end
 
   // --------------------------------------------------------------------------

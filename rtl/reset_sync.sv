@@ -3,9 +3,10 @@
 // Reset synchronizer with scan bypass
 // ============================================================================
 
-// Two outputs per domain. rst_n_async_out asserts at once and releases on the
-// second edge. rst_n_sync_out asserts and releases only at clock edges, for the
-// registers that the other domain reads, so that their reset is a timed path.
+// Two outputs per domain, released at the same edge from one first stage.
+// rst_n_async_out asserts at once. rst_n_sync_out asserts and releases only
+// at clock edges, for the registers that the other domain reads, so that
+// their reset is a timed path.
 module reset_sync (
   input  logic clk,
   input  logic rst_n_in,
@@ -16,7 +17,6 @@ module reset_sync (
 
   logic async_stage1;
   logic async_stage2;
-  logic sync_stage1;
   logic sync_stage2;
 
   // Asynchronous assertion, synchronous release
@@ -30,10 +30,10 @@ module reset_sync (
     end
   end
 
-  // Synchronous assertion and release
+  // The synchronous copy samples the same first stage, so both copies leave
+  // reset at one edge and never in the wrong order.
   always_ff @(posedge clk) begin
-    sync_stage1 <= rst_n_in;
-    sync_stage2 <= sync_stage1;
+    sync_stage2 <= async_stage1;
   end
 
   assign rst_n_async_out = scan_mode ? rst_n_in : async_stage2;
