@@ -56,7 +56,8 @@ tone-mapping block must hold ``m_axis_tready`` high while a line leaves,
 because the block does not wait, and a lost beat only sets ``STATUS.DROP``.
 An output line leaves four line periods plus 31 cycles after its input line
 (33 at ``WINDOW_COLS = 7``), within the bound of four line periods plus 40
-cycles that the statistics block needs.
+cycles that the statistics block needs. The last four lines of a frame keep
+that latency up to a line period of 65,535 cycles and leave earlier above it.
 
 5 Test
 ======

@@ -78,7 +78,7 @@ When idle and out of reset the slave holds ``AWREADY``, ``WREADY`` and
 both its address and its data have been taken, and takes effect at that edge.
 ``BVALID`` rises after that edge, and ``RVALID`` with ``RDATA`` after the
 edge of the read address handshake. Each channel's ready stays low from its
-handshake until the response has been taken.
+handshake through the edge at which the response is taken.
 
 ================================================  =====  ======
 Port                                              Dir    Width
@@ -160,7 +160,9 @@ and in ``rgbw_demosaic_hr`` ``HIGHLIGHT`` (0x30) belongs to it as well.
 ``STATUS`` holds sticky bits, set in the ``clk`` domain and cleared by writing
 1. The clear takes effect at the first rising ``clk`` edge after the write's
 handshake edge. An event sampled at that edge or later leaves the bit set,
-and an event sampled earlier is cleared with it. Bit 8 is read-only.
+and an event sampled earlier is cleared with it. An input event
+(``EARLY_SOF``, ``LINE_ERR`` or ``OVERRUN``) is sampled at the ``clk`` edge
+after the one at which the port takes its pixel. Bit 8 is read-only.
 
 =====  ===============  ======================================================
 Bit    Name             Set when
@@ -169,7 +171,10 @@ Bit    Name             Set when
 1      ``EARLY_SOF``    A start of frame arrives during a frame or its flush
 2      ``LINE_ERR``     A line's tlast is not on column ``W - 1``
 3      ``OVERRUN``      A pixel arrives during fill, drain or preload
-8      ``BUSY``         (read-only) a frame or its flush is in progress
+8      ``BUSY``         (read-only) a frame or its flush is in progress, set
+                        at the ``clk`` edge after the start of frame and
+                        cleared at the edge that ends the last flush line's
+                        preload cycle
 =====  ===============  ======================================================
 
 ``FRAME_COUNT`` counts output frames whose last pixel has left, and wraps.
@@ -275,14 +280,18 @@ stops wherever it was. ``STATUS`` and ``FRAME_COUNT`` clear, as do
 ``CLIP_COUNT`` and its running count in ``rgbw_demosaic_hr``, and the shadow
 loads the register file at the first start of frame after the reset, whether
 or not apply is pending. The register file keeps its contents, and a pending
-apply stays pending.
+apply stays pending. A core reset between a load that served APPLY and the
+first edge at which APPLY reads 0 can leave APPLY reading 1 until the first
+load after the reset, which clears it.
 
 The core counts as in reset for a request whose address handshake completes at
 a rising edge from the third ``clk`` edge at or after the first that samples
 ``rst_n`` low, through the second ``clk`` edge that samples it high. The
 core-side registers are ``CTRL``, ``STATUS``, ``FRAME_COUNT`` and, in
 ``rgbw_demosaic_hr``, ``CLIP_COUNT``. A read of any of them in that interval
-answers SLVERR with data 0. A write to ``CTRL`` or ``STATUS`` answers SLVERR
+answers SLVERR with data 0. ``STATUS``, ``FRAME_COUNT`` and ``CLIP_COUNT``
+clear at the first edge of the interval, and a read that completes before it
+returns their old values. A write to ``CTRL`` or ``STATUS`` answers SLVERR
 and changes nothing. A write to ``FRAME_COUNT`` or ``CLIP_COUNT`` answers
 OKAY and changes nothing, as it does outside a core reset. The other
 registers are served as usual.
@@ -318,6 +327,8 @@ Read of CLIP_COUNT at the edge where it is updated  The previous frame's count (
 Read of a core-side register in core reset          SLVERR with data 0 (4.1)
 Write of CTRL or STATUS in core reset               SLVERR, no change (4.1)
 Write of FRAME_COUNT or CLIP_COUNT in core reset    OKAY, no change (4.1)
+Write of a shadowed register at the edge of the     Frame runs on the set before the write,
+first load after a core reset                       ``HIGHLIGHT`` included (4.1)
 Register reset and a shadow load at one edge        Whole old set or whole reset set (4.2)
 Pixel during drain, fill, preload or flush          Discarded, OVERRUN or EARLY_SOF (spec 5.1)
 ==================================================  ==========================================

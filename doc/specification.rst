@@ -181,8 +181,8 @@ coefficients ``a``, ``b`` and ``c`` are the 12-bit Q2.10 values of ``COEF_A``,
    K_out = clamp(est_K + delta_K, 0, 4095)      for K in R, G, B
    W_out = Wc
 
-``delta`` is ``1024 u_K e / D`` rounded half up, so ``a dR + b dG + c dB``
-equals ``1024 e`` up to rounding. ``D`` and the gains depend only on the
+``delta`` approximates ``1024 u_K e / D``, so ``a dR + b dG + c dB`` is close
+to ``1024 e``. ``D`` and the gains depend only on the
 weights and coefficients, so they are computed beside the ratio units and add
 no latency. A native channel has ``u = 0`` and keeps its sample.
 
@@ -200,7 +200,9 @@ no latency. A native channel has ``u = 0`` and keeps its sample.
 
 The pipeline advances on strobes, never on bare clock cycles. A strobe is a
 cycle in which an input pixel is taken, or one of the fill, drain or flush
-cycles that the block makes itself. Every pipeline register, window, packer,
+cycles that the block makes itself. The strobe of an input pixel is the ``clk``
+cycle after the edge at which the port samples it, and the cycle counts of
+sections 4 and 5 start there. Every pipeline register, window, packer,
 address counter and column counter moves only on a strobe, so idle cycles
 inside a line (``s_axis_tvalid`` low) change nothing. The strobes of one line
 are numbered from 0, and strobe ``s`` carries column ``s`` of the line.
@@ -296,7 +298,9 @@ the last strobe, so the drain needs ``D = 29`` strobes, two fewer than the
 total, and the last beat of a line leaves in the preload cycle. The output
 pixel for row ``r`` leaves during input line ``r + 4`` (or flush line, section
 5.2), so the latency from an input pixel to its output is four line periods
-plus 31 cycles on an unbroken line. The bound is four line periods plus 40
+plus 31 cycles on an unbroken line. The last four rows of a frame keep that
+latency up to a line period of 65,535 cycles and leave earlier above it. The
+bound is four line periods plus 40
 cycles, which leaves 9 cycles of reserve (7 at 7 columns).
 
 ``WINDOW_COLS`` must be odd. At 6 the window holds three columns east of its
@@ -328,11 +332,13 @@ tlast before column ``W - 1``   Line ends early; the missing columns are filled
 Pixel during fill, drain or     Discarded; ``OVERRUN`` is set
 preload
 tuser during an active frame    Taken as an ordinary pixel; ``EARLY_SOF`` is set
-Pixel during flush              Discarded; with tuser also ``EARLY_SOF``
+Pixel during flush              Discarded; ``OVERRUN`` is not set; with tuser
+                                ``EARLY_SOF``
 ==============================  ================================================
 
 A discarded pixel with tlast does not end a line, unless it closes the
-discard of a line that ended by count. After row ``H - 1`` has ended and
+discard of a line that ended by count. That discard ends with the flush at
+the latest. After row ``H - 1`` has ended and
 drained, the flush starts. The output frame therefore always has ``H`` lines
 of ``W`` pixels, whatever the input did. A frame that follows a line error
 is correct again from its start.
@@ -346,7 +352,8 @@ Flush line ``i`` (1 to 4) starts at the later of two cycles: ``i`` times
 ``Lf`` cycles after the first pixel of row ``H - 1``, and the cycle after the
 preload that ends the line before. Here ``Lf = max(L, W + D + 2)`` and ``L`` is the
 measured period, in cycles, from the first pixel of row ``H - 2`` to the first
-pixel of row ``H - 1``. The block waits for a start of frame again in the
+pixel of row ``H - 1``. ``L`` is measured up to 65,535 cycles, and a longer
+period counts as 65,535. The block waits for a start of frame again in the
 cycle after the last flush line's preload.
 
 The next start of frame must come at least ``4L + 64`` cycles after the last
