@@ -180,10 +180,10 @@ test: $(SOURCES)
 # The base's landing checks, then the revision's bench and its flow through
 # placement
 ifeq ($(REVISION),base)
-ci: test check-four-state place-check early
-	$(MAKE) --no-print-directory REVISION=hr FLOW_VARIANT=hr test place-check early
+ci: test check-four-state check-reset-release place-check early
+	$(MAKE) --no-print-directory REVISION=hr FLOW_VARIANT=hr test check-reset-release place-check early
 else
-ci: test place-check early
+ci: test check-reset-release place-check early
 endif
 
 # Full sign-off from a clean checkout: the layout, the sign-off command in

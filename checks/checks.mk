@@ -29,6 +29,9 @@ CHECK_SCAN = python3 $(CHECKS_DIR)/scan_shift.py --results $(RESULTS) --work $(C
 CHECK_FOUR_STATE = python3 $(CHECKS_DIR)/four_state.py --work $(CHECKS_WORK)/four_state \
                    --frontend $(FOUR_STATE_FRONTEND) --top $(CHECK_TOP) --design $(CHECK_DESIGN)
 
+CHECK_RESET_RELEASE = python3 $(CHECKS_DIR)/reset_release.py --work $(CHECKS_WORK)/reset_release \
+                      --top $(CHECK_TOP) --design $(CHECK_DESIGN)
+
 CHECK_CLOCKS = RESULTS=$(abspath $(RESULTS)) CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
                CLOCK_WORK=$(abspath $(CHECKS_WORK))/clock_tree \
                openroad -no_init -no_splash -exit $(CHECKS_DIR)/clock_tree.tcl
@@ -40,13 +43,16 @@ CHECK_DENSITY = openroad -python -no_init -no_splash $(CHECKS_DIR)/density.py --
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: own-checks check-scan check-four-state check-clocks check-density
+.PHONY: own-checks check-scan check-four-state check-reset-release check-clocks check-density
 
 check-scan:
 	$(CHECK_SCAN)
 
 check-four-state:
 	$(CHECK_FOUR_STATE)
+
+check-reset-release:
+	$(CHECK_RESET_RELEASE)
 
 check-clocks:
 	$(CHECK_CLOCKS)
@@ -59,6 +65,7 @@ own-checks:
 	@failed=""; \
 	$(CHECK_SCAN) || failed="$$failed scan"; \
 	$(CHECK_FOUR_STATE) || failed="$$failed four-state"; \
+	$(CHECK_RESET_RELEASE) || failed="$$failed reset-release"; \
 	$(CHECK_CLOCKS) || failed="$$failed clocks"; \
 	$(CHECK_DENSITY) || failed="$$failed density"; \
 	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi

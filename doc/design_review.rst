@@ -15,8 +15,9 @@ working concrete cases through it. A second reading of the plan added the
 cases R-1 to R-5. The plan of the highlight-recovery revision was reviewed
 in the same way, against the requirements, the specification and its plan
 alone, before its RTL was written, and gave the cases HR-1 to HR-7. The
-review of release 1.0 gave the case RR-1. The table gives each failing case, its severity, the fix and the test or run
-that covers it. A bench run is named by its plusarg (``+test=NAME``).
+reviews of releases 1.0 and 1.1 gave the cases RR-1 to RR-3. The table
+gives each failing case, its severity, the fix and the test or run that
+covers it. A bench run is named by its plusarg (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -102,8 +103,9 @@ that covers it. A bench run is named by its plusarg (``+test=NAME``).
        asynchronous synchronizer output, so it fell at any point of the
        cycle and was not a timed path.
      - Serious
-     - Each reset synchronizer also gives a copy made by two flip-flops
-       without asynchronous clear, which asserts and releases at edges.
+     - Each reset synchronizer also gives a copy from a flip-flop without
+       asynchronous clear that samples its first stage, which asserts and
+       releases at edges.
      - Bench ``core_reset``, ``axil_reset``; sign-off timing
    * - R-2
      - Skew between the ``clk`` and ``axil_clk`` ports was taken as zero, so
@@ -209,3 +211,23 @@ that covers it. A bench run is named by its plusarg (``+test=NAME``).
        sinks to a driver (specification 7.2, integration notes 5).
      - Sign-off ``timing`` in shift mode on both released layouts, and
        ``make scan-enable-report``
+   * - RR-2
+     - A colour-to-W ratio above 4095/mant was clipped, because the scaled
+       sum ``s`` kept 12 bits. A flat field of W 900 and colour 1350 gave
+       R 1023, G 1350, B 1023 where two R and four B sites met.
+     - Serious
+     - ``s`` keeps 13 bits and the ratio is clamped at 4095, the Q1.11
+       limit (specification 3.2).
+     - Bench ``borders`` and ``hr_corners`` (flat fields at ratios 1.5
+       and 1.9)
+   * - RR-3
+     - The synchronous copy of each reset had its own first stage, which
+       could take the release one edge after the asynchronous chain. The
+       readies then rose while the register file still sampled its reset,
+       and a write answered OKAY was lost.
+     - Serious
+     - Both copies come from one first stage and release at the same edge,
+       and the readies and the pixel input wait for the synchronous copy
+       (interface 4).
+     - ``make check-reset-release``, which holds that stage over the first
+       edge after the release

@@ -253,9 +253,11 @@ reset.
 
 Each reset is asserted asynchronously, at any time, and released through a
 two-flop synchronizer in its own domain. Registers that the other domain reads
-(register file, shadow, status, frame count, apply handshake) also have a
-second, fully synchronous copy of their domain's reset, made by two flip-flops
-without asynchronous clear, so that they change only at clock edges.
+(register file, shadow, status, frame count, apply handshake) take a second,
+fully synchronous copy of their domain's reset from a flip-flop without
+asynchronous clear that samples the synchronizer's first stage, so that they
+change only at clock edges. It asserts at the first edge that samples the
+reset low, and both copies release at the same edge.
 
 ===============  =========================  ==================================
 Reset            Minimum length             Accepts again from
@@ -266,9 +268,8 @@ Reset            Minimum length             Accepts again from
                                             that samples ``axil_rst_n`` high
 ===============  =========================  ==================================
 
-The minimum length covers both synchronizers of the domain, so the
-synchronous copy is asserted for at least one edge. Both resets may be asserted
-together, in any order and overlap.
+At the minimum length the synchronous copy is asserted for five edges. Both
+resets may be asserted together, in any order and overlap.
 
 4.1 Core reset alone
 --------------------
@@ -285,8 +286,8 @@ first edge at which APPLY reads 0 can leave APPLY reading 1 until the first
 load after the reset, which clears it.
 
 The core counts as in reset for a request whose address handshake completes at
-a rising edge from the third ``clk`` edge at or after the first that samples
-``rst_n`` low, through the second ``clk`` edge that samples it high. The
+a rising edge from the ``clk`` edge after the first that samples ``rst_n``
+low, through the second ``clk`` edge that samples it high. The
 core-side registers are ``CTRL``, ``STATUS``, ``FRAME_COUNT`` and, in
 ``rgbw_demosaic_hr``, ``CLIP_COUNT``. A read of any of them in that interval
 answers SLVERR with data 0. ``STATUS``, ``FRAME_COUNT`` and ``CLIP_COUNT``

@@ -1069,10 +1069,10 @@ def simulate(beats, ops, end, window_cols=5, highlight=False):
         return all(edge - 2 * back >= 0 and edge - 2 * back not in slave_low
                    for back in range(SLAVE_RELEASE_EDGES))
 
-    # From the third clk edge at or after the first low one through the
-    # second that samples high (interface, 4.1)
+    # From the clk edge after the first low one through the second that
+    # samples high (interface, 4.1)
     def core_in_reset_for_access(edge):
-        return any(start + 2 <= edge <= start + length + 1 for start, length in core_resets)
+        return any(start + 1 <= edge <= start + length + 1 for start, length in core_resets)
 
     def first_ready(edge):
         while not slave_ready(edge):
