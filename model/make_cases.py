@@ -126,6 +126,59 @@ def random_image(generator, width, height, phase_row=0, phase_col=0):
 
 
 # ============================================================================
+# Flat colour above W
+# ============================================================================
+
+# CONFIDENCE 0x00F gives u = 0 at every site of a flat field, so D = 0 and
+# the output is the ratio estimate itself
+RATIO_CONFIG = Config(line_width=16, frame_height=8, confidence_shift=15, confidence_base=0)
+
+# W and colour levels, colour at 1.5 and 1.9 times W
+RATIO_LEVELS = ((900, 1350), (2000, 3000), (2000, 3800), (100, 190))
+
+
+def ratio_field(white, colour):
+    colours = model.colour_map(RATIO_CONFIG.frame_height, RATIO_CONFIG.line_width,
+                               RATIO_CONFIG.phase_row, RATIO_CONFIG.phase_col)
+    return np.where(colours == model.WHITE, white, colour)
+
+
+def check_ratio_frames(run):
+    """Every site whose window holds each colour leaves with R, G and B at
+    the colour level, exactly at 900 and 1350 and within 2 codes at the
+    other levels, where the reciprocal rounds down."""
+    config = RATIO_CONFIG
+    frames = [frame for frame in run.frames() if frame.config == config]
+    assert len(frames) == len(RATIO_LEVELS)
+    colours = model.colour_map(config.frame_height, config.line_width, config.phase_row, config.phase_col)
+    full = np.array([[not own_window_lacks_colour(config, row, col) for col in range(config.line_width)]
+                     for row in range(config.frame_height)])
+    white_sites = full & (colours == model.WHITE)
+
+    # The W sites (0, 15) and (7, 0) have no B or no R site in their mirrored
+    # windows, so they take the fixed ratio and the solver, and are left out
+    lacking = np.argwhere(~full & (colours == model.WHITE)).tolist()
+    assert lacking == [[0, 15], [7, 0]]
+
+    # Counts of R and B sites in the windows checked
+    blank = np.zeros(colours.shape, dtype=np.int64)
+    for colour in (model.RED, model.BLUE):
+        counts = model.channel_sums(blank, blank, colours, colour, 5)[2]
+        assert {2, 3, 4} <= set(counts[white_sites].tolist())
+
+    for frame, (white, colour) in zip(frames, RATIO_LEVELS):
+        where = f"{run.name}: flat frame of W {white} and colour {colour}"
+        assert frame.cut is None and (frame.pixels == ratio_field(white, colour)).all(), where
+        beats = run.beats_of(frame)
+        words = np.array([word for word, _, _ in beats]).reshape(config.frame_height, config.line_width)
+        tolerance = 0 if (white, colour) == (900, 1350) else 2
+        for row, col in zip(*np.nonzero(full)):
+            R, G, B, W = model.split_word(int(words[row, col]))
+            if max(abs(value - colour) for value in (R, G, B)) > tolerance:
+                raise AssertionError(f"{where} gives R {R}, G {G}, B {B}, W {W} at row {row}, column {col}")
+
+
+# ============================================================================
 # Revisions
 # ============================================================================
 
@@ -397,6 +450,11 @@ def run_borders():
     images.append(street_scene(1918, 4, top=300, shift=0, phase_row=1, phase_col=0))
     images.append(np.zeros((6, 24), dtype=np.int64))
 
+    # Flat colour above W, ratios of 1.5 and 1.9
+    for white, colour in RATIO_LEVELS:
+        plans.append(RATIO_CONFIG)
+        images.append(ratio_field(white, colour))
+
     start = 160
     run.program(plans[0])
     for index, (config, image) in enumerate(zip(plans, images)):
@@ -411,6 +469,7 @@ def run_borders():
     assert [frame.config for frame in frames] == plans
     phases = {(frame.config.phase_row, frame.config.phase_col) for frame in frames}
     assert len(phases) == 16
+    check_ratio_frames(run)
     return run
 
 
@@ -1358,10 +1417,16 @@ def run_corners():
 
     # Flat fields at 5 x 5 with PR = 0 and PC = 1, whose corner (0, 0) has no
     # B site in its own window, at the knee, one above it and at clip
-    flats = (3584, 3585, 4095)
-    for level in flats:
+    flats = []
+    for level in (3584, 3585, 4095):
         plans.append(Config(line_width=5, frame_height=5, phase_row=0, phase_col=1, coef_a=341, coef_b=342,
                             coef_c=341, highlight_knee=3584, highlight_enable=1))
+        flats.append(np.full((5, 5), level, dtype=np.int64))
+
+    # Flat colour above W, ratios of 1.5 and 1.9, with HIGHLIGHT at reset
+    for white, colour in RATIO_LEVELS:
+        plans.append(RATIO_CONFIG)
+        flats.append(ratio_field(white, colour))
 
     lacking = 0
     start = 160
@@ -1369,7 +1434,7 @@ def run_corners():
     for index, config in enumerate(plans):
         flat = index - (len(plans) - len(flats))
         if flat >= 0:
-            image = np.full((5, 5), flats[flat], dtype=np.int64)
+            image = flats[flat]
         else:
             image = random_image(run.random, config.line_width, config.frame_height, config.phase_row,
                                  config.phase_col)
@@ -1388,6 +1453,7 @@ def run_corners():
     residues = {(frame.config.line_width % 4, frame.config.frame_height % 4) for frame in run.frames()}
     assert len(residues) == 16 and lacking > 0
     assert [frame.config for frame in run.frames()] == plans
+    check_ratio_frames(run)
     return run
 
 

@@ -92,6 +92,37 @@ def test_projection_meets_plane_within_rounding():
     assert abs(residual) <= tolerance
 
 
+def test_ratio_reaches_the_q1_11_limit():
+    # Two R sites at 1350 over W sums of 1800: e = 10, mant = 3600, and s =
+    # 5400 needs the thirteenth bit
+    assert model.channel_ratio(2700, 1800) == 3071
+    for SW in (900, 1800, 2048, 3600, 4095, 20000):
+        assert model.channel_ratio(SW, SW) == 2047
+        assert model.channel_ratio(2 * SW - 1, SW) >= 4090
+        assert model.channel_ratio(2 * SW, SW) == 4095
+        assert model.channel_ratio(45045, SW) == 4095
+
+    sums = np.arange(0, 65536, 7)
+    for SW in (3, 1800, 4095):
+        ratio = model.channel_ratio(sums, np.full_like(sums, SW))
+        assert ratio.max() == 4095 and (np.diff(ratio) >= 0).all()
+
+
+def test_flat_colour_above_white_keeps_its_level():
+    # W sites at 900, colour sites at 1350: every ratio is 1.5, and with
+    # SHIFT 15 and BASE 0 every weight is 0
+    colours = model.colour_map(8, 16, 0, 0)
+    x = np.where(colours == model.WHITE, 900, 1350)
+    Wf = model.white_infill(x, colours, 64)
+    assert (Wf == 900).all()
+    for colour in (model.RED, model.GREEN, model.BLUE):
+        _, _, n = model.channel_sums(x, Wf, colours, colour, 5)
+        est, u = model.ratio_unit(x, Wf, colours, colour, 5, 15, 0)
+        if colour != model.GREEN:
+            assert {2, 3, 4} <= set(n[colours == model.WHITE].tolist())
+        assert (est[n > 0] == 1350).all() and (u[n > 0] == 0).all()
+
+
 def test_reciprocal_ends():
     assert model.reciprocal(2048) == ((1 << 23) - 1) // 2048 == 4095
     assert model.reciprocal(4095) == ((1 << 23) - 1) // 4095 == 2048
