@@ -272,13 +272,18 @@ module ratio_unit
   );
 
   logic [24:0] ratio_product;
+  logic [12:0] ratio_wide;
   logic [11:0] ratio;
 
   assign ratio_product = scaled_raw_delay[RECIPROCAL_LATENCY] * reciprocal_value;
 
   always_ff @(posedge gated_clk) begin
-    ratio <= ratio_product[24] ? 12'd4095 : ratio_product[23:12];
+    ratio_wide <= ratio_product[24:12];
   end
+
+  // The clamp at 4095 sets every bit, so it is applied after the register,
+  // off the multiply's path
+  assign ratio = ratio_wide[11:0] | {12{ratio_wide[12]}};
 
   // --------------------------------------------------------------------------
   // Estimate
