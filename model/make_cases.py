@@ -133,8 +133,9 @@ def random_image(generator, width, height, phase_row=0, phase_col=0):
 # the output is the ratio estimate itself
 RATIO_CONFIG = Config(line_width=16, frame_height=8, confidence_shift=15, confidence_base=0)
 
-# W and colour levels, colour at 1.5 and 1.9 times W
-RATIO_LEVELS = ((900, 1350), (2000, 3000), (2000, 3800), (100, 190))
+# W and colour levels, colour at 1.5 and 1.9 times W. At W 2 the W sums of
+# two and three sites (4 and 6) lead at bit 2 of the normalization.
+RATIO_LEVELS = ((900, 1350), (2000, 3000), (2000, 3800), (100, 190), (2, 3))
 
 
 def ratio_field(white, colour):
