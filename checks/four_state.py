@@ -5,12 +5,9 @@
 # ============================================================================
 
 import argparse
-import json
 import os
-import re
-import shutil
-import subprocess
-import sys
+
+import rtl_sim
 
 NAME = "four_state"
 TOP = "rgbw_demosaic"
@@ -23,10 +20,6 @@ FRAME_WIDTH = 8
 FRAME_HEIGHT = 4
 BLANKING = 40
 TAIL_CYCLES = 1500
-
-PDK_ROOT = os.environ.get("PDK_ROOT", "")
-SRAM_DIR = os.path.join(PDK_ROOT, "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
-SRAM_MODELS = ["RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
 
 PORTS = [
     ("input", 1, "s_axis_tvalid"), ("input", 16, "s_axis_tdata"), ("input", 1, "s_axis_tuser"),
@@ -47,44 +40,9 @@ CONTROL = [name for direction, _, name in PORTS
 
 IDLE = {"m_axis_tready": "1", "s_axil_bready": "1", "s_axil_rready": "1"}
 
-# Liberty gives the clock gate no function, so it is modelled here: the latch
-# is open while CLK is low and the test enable acts ahead of it.
-CLOCK_GATE_MODEL = """\
-module sg13g2_slgcp_1 (input CLK, input GATE, input SCE, output GCLK);
-  reg open;
-  always_latch if (!CLK) open = GATE | SCE;
-  assign GCLK = CLK & open;
-endmodule
-"""
-
-STUBS = """\
-(* blackbox *)
-module sg13g2_slgcp_1 (input CLK, input GATE, input SCE, output GCLK);
-endmodule
-(* blackbox *)
-module RM_IHPSG13_1P_512x64_c2_bm_bist (
-  input A_CLK, input A_MEN, input A_WEN, input A_REN, input [8:0] A_ADDR, input [63:0] A_DIN,
-  input A_DLY, output [63:0] A_DOUT, input [63:0] A_BM, input A_BIST_CLK, input A_BIST_EN,
-  input A_BIST_MEN, input A_BIST_WEN, input A_BIST_REN, input [8:0] A_BIST_ADDR,
-  input [63:0] A_BIST_DIN, input [63:0] A_BIST_BM);
-endmodule
-"""
-
 
 def fail(reason):
-    print(f"FAIL {NAME} {reason}")
-    sys.exit(1)
-
-
-def run(command, log, timeout, cwd):
-    with open(log, "w") as out:
-        try:
-            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, cwd=cwd, timeout=timeout)
-        except FileNotFoundError:
-            fail(f"{command[0]} is not installed")
-        except subprocess.TimeoutExpired:
-            fail(f"{command[0]} timed out after {timeout} s, see {log}")
-    return result.returncode
+    rtl_sim.fail(NAME, reason)
 
 
 # ----------------------------------------------------------------------------
@@ -248,63 +206,19 @@ def testbench(top):
 # Sources
 # ----------------------------------------------------------------------------
 
-def rtl_files(description):
-    try:
-        with open(os.path.join(PROJECT, description)) as text:
-            files = json.load(text)["files"]
-    except (OSError, ValueError, KeyError) as error:
-        fail(f"{description} could not be read: {error}")
-    paths = [os.path.join(PROJECT, name) for name in files]
-    missing = [name for name, path in zip(files, paths) if not os.path.isfile(path)]
-    if missing:
-        fail(f"RTL files missing: {' '.join(missing)}")
-    return paths
-
-
-# Icarus rejects a few packed array selects of the RTL, so this front end
-# simulates the RTL as Yosys elaborates it. Its muxes pass X on where the
-# RTL's if statements would pick a branch, so it tends to be stricter.
-def elaborate_with_yosys(work, top, files, timeout):
-    with open(os.path.join(work, "stubs.v"), "w") as stubs:
-        stubs.write(STUBS)
-    script = (f"read_verilog -lib stubs.v; read_slang --top {top} {' '.join(files)}; "
-              f"hierarchy -top {top}; proc; opt_clean; write_verilog -noattr elaborated.v")
-    if run(["yosys", "-q", "-p", script], os.path.join(work, "yosys.log"), timeout, work):
-        fail(f"yosys could not elaborate the RTL, see {work}/yosys.log")
-    return ["elaborated.v"]
-
-
-def compile_errors(log):
+def compile_sites(log):
     sites = {}
-    with open(log) as text:
-        for line in text:
-            match = re.match(r"(\S+):(\d+): (?:error|assert): (.*)", line)
-            if not match:
-                continue
-            path = match.group(1)
-            site = f"{os.path.relpath(path, PROJECT) if os.path.isabs(path) else path}:{match.group(2)}"
-            if site in sites:
-                continue
-            try:
-                with open(path) as source:
-                    code = source.readlines()[int(match.group(2)) - 1].strip()
-            except (OSError, IndexError):
-                code = ""
-            sites[site] = f"{match.group(3).strip()} in '{code}'"
+    for path, number, message in rtl_sim.compile_errors(log):
+        site = f"{os.path.relpath(path, PROJECT) if os.path.isabs(path) else path}:{number}"
+        if site in sites:
+            continue
+        try:
+            with open(path) as source:
+                code = source.readlines()[int(number) - 1].strip()
+        except (OSError, IndexError):
+            code = ""
+        sites[site] = f"{message} in '{code}'"
     return sites
-
-
-def icarus_version():
-    try:
-        text = subprocess.run(["iverilog", "-V"], capture_output=True, text=True, timeout=60).stdout
-    except (OSError, subprocess.TimeoutExpired):
-        fail("iverilog does not run")
-    match = re.search(r"Icarus Verilog version (\d+)\.(\d+)", text)
-    if not match:
-        fail("iverilog -V gave no version")
-    if int(match.group(1)) < 13:
-        fail(f"iverilog {match.group(1)}.{match.group(2)} comes first on PATH, and 13 or later is needed")
-    return f"{match.group(1)}.{match.group(2)}"
 
 
 # ----------------------------------------------------------------------------
@@ -321,34 +235,33 @@ def main():
     parser.add_argument("--design", default="design.json")
     args = parser.parse_args()
 
-    for tool in ("iverilog", "vvp") + (("yosys",) if args.frontend == "yosys" else ()):
-        if shutil.which(tool) is None:
-            fail(f"{tool} is not installed")
-    version = icarus_version()
-    if not PDK_ROOT or not os.path.isdir(SRAM_DIR):
-        fail("PDK_ROOT does not point at the kit's SRAM models")
+    version = rtl_sim.check_tools(NAME, args.frontend == "yosys")
 
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
-    files = [os.path.abspath(f) for f in args.rtl] if args.rtl else rtl_files(args.design)
+    files = [os.path.abspath(f) for f in args.rtl] if args.rtl else rtl_sim.rtl_files(NAME, args.design)
 
     with open(os.path.join(work, "clock_gate.v"), "w") as model:
-        model.write(CLOCK_GATE_MODEL)
+        model.write(rtl_sim.CLOCK_GATE_MODEL)
     with open(os.path.join(work, f"{NAME}_tb.sv"), "w") as bench:
         bench.write(testbench(args.top))
 
-    design = elaborate_with_yosys(work, args.top, files, args.timeout) if args.frontend == "yosys" else files
-    sources = [f"{NAME}_tb.sv", *design, "clock_gate.v"] + [os.path.join(SRAM_DIR, m) for m in SRAM_MODELS]
+    if args.frontend == "yosys":
+        design = rtl_sim.elaborate_with_yosys(NAME, work, args.top, files, args.timeout)
+    else:
+        design = files
+    sources = [f"{NAME}_tb.sv", *design, "clock_gate.v"]
+    sources += [os.path.join(rtl_sim.SRAM_DIR, m) for m in rtl_sim.SRAM_MODELS]
     compile_log = os.path.join(work, "compile.log")
-    if run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", f"{NAME}_tb", "-o", f"{NAME}.vvp", *sources],
-           compile_log, args.timeout, work):
-        sites = compile_errors(compile_log)
+    if rtl_sim.run(NAME, ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", f"{NAME}_tb", "-o", f"{NAME}.vvp",
+                          *sources], compile_log, args.timeout, work):
+        sites = compile_sites(compile_log)
         if not sites:
             fail(f"iverilog cannot compile the RTL, see {compile_log}")
         first = next(iter(sites))
         fail(f"iverilog {version} cannot compile the RTL at {len(sites)} lines ({', '.join(sites)}), "
              f"first {first}: {sites[first]}; see {compile_log}")
-    if run(["vvp", "-n", f"{NAME}.vvp"], os.path.join(work, "simulate.log"), args.timeout, work):
+    if rtl_sim.run(NAME, ["vvp", "-n", f"{NAME}.vvp"], os.path.join(work, "simulate.log"), args.timeout, work):
         fail(f"simulation failed, see {work}/simulate.log")
 
     # ------------------------------------------------------------------------

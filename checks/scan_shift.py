@@ -12,6 +12,8 @@ import shutil
 import subprocess
 import sys
 
+import rtl_sim
+
 NAME = "scan_shift"
 CHAINS = 8
 SHIFT_PERIOD_NS = 40.0
@@ -20,18 +22,6 @@ TOP = "rgbw_demosaic"
 
 PDK_ROOT = os.environ.get("PDK_ROOT", "")
 STDCELL_LIB = os.path.join(PDK_ROOT, "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib")
-SRAM_DIR = os.path.join(PDK_ROOT, "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
-SRAM_MODELS = ["RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
-
-# Liberty gives the clock gate no function, so it is modelled here. The latch
-# is open while CLK is low, and SCE ahead of it keeps the gate open in shift.
-CLOCK_GATE_MODEL = """\
-module sg13g2_slgcp_1 (input CLK, input GATE, input SCE, output GCLK);
-  reg open;
-  always_latch if (!CLK) open = GATE | SCE;
-  assign GCLK = CLK & open;
-endmodule
-"""
 
 WRITE_NETLIST_TCL = """\
 read_db {odb}
@@ -191,19 +181,6 @@ def testbench(top, ports, chains, shifts):
     return "\n".join(lines)
 
 
-def icarus_version():
-    try:
-        text = subprocess.run(["iverilog", "-V"], capture_output=True, text=True, timeout=60).stdout
-    except (OSError, subprocess.TimeoutExpired):
-        fail("iverilog does not run")
-    match = re.search(r"Icarus Verilog version (\d+)\.(\d+)", text)
-    if not match:
-        fail("iverilog -V gave no version")
-    if int(match.group(1)) < 13:
-        fail(f"iverilog {match.group(1)}.{match.group(2)} comes first on PATH, and 13 or later is needed")
-    return f"{match.group(1)}.{match.group(2)}"
-
-
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -223,7 +200,7 @@ def main():
     for tool in ("iverilog", "vvp", "yosys"):
         if shutil.which(tool) is None:
             fail(f"{tool} is not installed")
-    icarus_version()
+    rtl_sim.icarus_version(NAME)
 
     # Copies first, since a run may be writing the results
     work = os.path.abspath(args.work)
@@ -257,7 +234,7 @@ def main():
     run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {STDCELL_LIB}; write_verilog -noattr cells.v"],
         os.path.join(work, "cells.log"), 300, work)
     with open(os.path.join(work, "clock_gate.v"), "w") as model:
-        model.write(CLOCK_GATE_MODEL)
+        model.write(rtl_sim.CLOCK_GATE_MODEL)
     with open(os.path.join(work, "cells.v")) as text:
         if re.search(r"module\s+sg13g2_slgcp_1\b", text.read()):
             fail("Liberty now models sg13g2_slgcp_1, so the own model would clash")
@@ -274,7 +251,7 @@ def main():
 
     # Simulation
     sources = [f"{NAME}_tb.v", "netlist.v", "cells.v", "clock_gate.v"]
-    sources += [os.path.join(SRAM_DIR, model) for model in SRAM_MODELS]
+    sources += [os.path.join(rtl_sim.SRAM_DIR, model) for model in rtl_sim.SRAM_MODELS]
     run(["iverilog", "-g2012", "-DFUNCTIONAL", "-o", f"{NAME}.vvp", *sources],
         os.path.join(work, "compile.log"), args.timeout, work)
     run(["vvp", "-n", f"{NAME}.vvp"], os.path.join(work, "simulate.log"), args.timeout, work)
