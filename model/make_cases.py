@@ -671,11 +671,12 @@ def run_core_reset(revision=BASE):
     run.read(ID, at=reset + 8, value=revision.id_value, mask=0xFFFFFFFF)
     run.read(FRAME_COUNT, value=0, mask=0xFFFF)
 
-    # Start of frame in the first cycle after rst_n rises (discarded), and at
-    # the third edge sampled high (taken)
+    # Start of frame in the first cycle after rst_n rises and at the third
+    # edge sampled high (both discarded), and at the fourth (taken)
     run.beat(reset + 4, 0x123, tuser=1)
     run.beat(reset + 5, 0x456)
-    sent = run.send_frame(reset + 6, image())
+    run.beat(reset + 6, 0x789, tuser=1)
+    sent = run.send_frame(reset + 7, image())
     run.read(STATUS, at=reset + 40, value=1 << BUSY, mask=0x10F)
     run.write(COEF_C, 300, at=sent.start + 60)
 
@@ -703,14 +704,14 @@ def run_core_reset(revision=BASE):
     # after it: the address decides, so it answers OKAY
     third = run.next_access
     run.core_reset(third, 8)
-    run.write(STATUS, 0xF, at=third + 2, response=OKAY, lag=4, address_late=True)
+    run.write(STATUS, 0xF, at=third + 2, response=OKAY, lag=5, address_late=True)
     run.read(STATUS, value=0, mask=0x10F)
     run.finish(run.next_access + END_MARGIN)
 
     frames = run.frames()
     assert len(frames) == 4
     assert frames[0].cut is None and frames[1].cut == reset
-    assert frames[2].start == reset + 6
+    assert frames[2].start == reset + 7
     assert frames[2].config.coef_a == 800 and frames[2].config.coef_b == 310
     assert frames[3].config.coef_c == 300
     return run
@@ -749,7 +750,7 @@ def run_axil_reset(revision=BASE):
     sent = run.send_frame(sent.next_start, image())
 
     # Register reset at each cycle of a write transfer; the access in the
-    # first axil_clk cycle after the release completes at the third edge
+    # first axil_clk cycle after the release completes at the fourth edge
     edge = sent.next_start
     edge += edge % 2
     for offset in (-2, 0, 2, 4):
@@ -768,12 +769,12 @@ def run_axil_reset(revision=BASE):
         run.read(INFILL_THRESHOLD, at=edge + offset + 8, value=64, mask=0xFFFFFFFF, hold=1)
         edge += 40
 
-    # A write whose address comes in the first axil_clk cycle after the
-    # release and whose data comes one cycle later completes at the third
-    # edge sampled high
+    # A write presented in the first axil_clk cycle after the release, whose
+    # address is taken at the fourth edge sampled high and whose data comes
+    # one cycle later
     run.register_reset(edge, 8)
-    split = run.write(COEF_A, 600, at=edge + 8, lag=1)
-    run.read(COEF_A, value=600, mask=0xFFFFFFFF)
+    split = run.write(COEF_A, 600, at=edge + 8, lag=4)
+    run.read(COEF_A, at=edge + 26, value=600, mask=0xFFFFFFFF)
     edge += 40
 
     # Register reset at the edge of a shadow load. The register file holds
@@ -791,7 +792,7 @@ def run_axil_reset(revision=BASE):
     run.finish(run.next_access + END_MARGIN)
 
     frames = run.frames()
-    assert split.handshake == split.cycle + 4
+    assert split.address_edge == split.cycle + 6 and split.handshake == split.cycle + 8
     assert len(frames) == 5
     assert all(frame.config == config for frame in frames)
     assert len(frames[3].alternatives) == 1
@@ -1546,14 +1547,14 @@ def run_counter():
     run.read(CLIP_COUNT, value=0, mask=0xFFFFFFFF)
 
     # Writes to CLIP_COUNT and FRAME_COUNT during a core reset answer OKAY
-    # and change nothing, and reads answer SLVERR up to the second edge
+    # and change nothing, and reads answer SLVERR up to the third edge
     # sampling rst_n high
     reset = run.next_access + 8
     run.core_reset(reset, 24)
     run.write(CLIP_COUNT, 0x3FFFFF, at=reset + 2, response=OKAY)
     run.write(FRAME_COUNT, 0xFFFF, response=OKAY)
     run.read(CLIP_COUNT, response=SLVERR, value=0, mask=0xFFFFFFFF)
-    run.read(CLIP_COUNT, at=reset + 26, value=0, mask=0xFFFFFFFF)
+    run.read(CLIP_COUNT, at=reset + 28, value=0, mask=0xFFFFFFFF)
     run.read(FRAME_COUNT, value=0, mask=0xFFFFFFFF)
 
     # Core reset from an even cycle: the edge after the last one in reset
@@ -1562,7 +1563,7 @@ def run_counter():
     run.read(CLIP_COUNT, at=sent.next_start, value=counts[-1], mask=0xFFFFFFFF)
     reset = run.next_access + 8
     run.core_reset(reset, 4)
-    run.read(CLIP_COUNT, at=reset + 6, value=0, mask=0xFFFFFFFF)
+    run.read(CLIP_COUNT, at=reset + 8, value=0, mask=0xFFFFFFFF)
 
     # Register reset alone in the middle of a frame: the count is kept and
     # served in the first axil_clk cycle after the release, and this frame

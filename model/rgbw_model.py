@@ -437,11 +437,11 @@ def merge_bytes(current, data, strobe):
 # Edges of the initial reset as the testbench drives it
 INITIAL_RESET_EDGES = 16
 
-# Pixels are taken from the third clk edge that samples rst_n high, and the
-# AXI4-Lite slave accepts from the third axil_clk edge that samples axil_rst_n
-# high.
-CORE_RELEASE_EDGES  = 3
-SLAVE_RELEASE_EDGES = 3
+# Pixels are taken from the fourth clk edge that samples rst_n high, and the
+# AXI4-Lite slave accepts from the fourth axil_clk edge that samples
+# axil_rst_n high.
+CORE_RELEASE_EDGES  = 4
+SLAVE_RELEASE_EDGES = 4
 
 # The specification gives no latency for the following, so the model allows a
 # window around each event and the case generator keeps its checks outside
@@ -924,7 +924,7 @@ class StatusSide:
         return events
 
     def last_core_reset(self, edge):
-        return max((start, length) for start, length in self.core_resets if start + length + 1 < edge)
+        return max((start, length) for start, length in self.core_resets if start + length + 2 < edge)
 
     def read(self, op):
         edge = op.handshake
@@ -934,7 +934,7 @@ class StatusSide:
             return
 
         start, length = self.last_core_reset(edge)
-        core_zero = start + length + 1
+        core_zero = start + length + 2
         if op.address == STATUS:
             op.read_data, op.read_mask = self.status(edge, start, core_zero)
         elif op.address == CLIP_COUNT:
@@ -1069,10 +1069,10 @@ def simulate(beats, ops, end, window_cols=5, highlight=False):
         return all(edge - 2 * back >= 0 and edge - 2 * back not in slave_low
                    for back in range(SLAVE_RELEASE_EDGES))
 
-    # From the clk edge after the first low one through the second that
+    # From the clk edge after the first low one through the third that
     # samples high (interface, 4.1)
     def core_in_reset_for_access(edge):
-        return any(start + 1 <= edge <= start + length + 1 for start, length in core_resets)
+        return any(start + 1 <= edge <= start + length + 2 for start, length in core_resets)
 
     def first_ready(edge):
         while not slave_ready(edge):

@@ -3,10 +3,11 @@
 // Reset synchronizer with scan bypass
 // ============================================================================
 
-// Two outputs per domain, released at the same edge from one first stage.
-// rst_n_async_out asserts at once. rst_n_sync_out asserts and releases only
-// at clock edges, for the registers that the other domain reads, so that
-// their reset is a timed path.
+// Two outputs per domain from one synchronizer. rst_n_async_out asserts at
+// once and releases on the second edge. rst_n_sync_out is that output
+// registered once more, so it asserts and releases only at clock edges, for
+// the registers that the other domain reads, and it always releases one edge
+// after rst_n_async_out.
 module reset_sync (
   input  logic clk,
   input  logic rst_n_in,
@@ -17,7 +18,7 @@ module reset_sync (
 
   logic async_stage1;
   logic async_stage2;
-  logic sync_stage2;
+  logic sync_stage3;
 
   // Asynchronous assertion, synchronous release
   always_ff @(posedge clk or negedge rst_n_in) begin
@@ -30,13 +31,12 @@ module reset_sync (
     end
   end
 
-  // The synchronous copy samples the same first stage, so both copies leave
-  // reset at one edge and never in the wrong order.
+  // Synchronous copy
   always_ff @(posedge clk) begin
-    sync_stage2 <= async_stage1;
+    sync_stage3 <= async_stage2;
   end
 
   assign rst_n_async_out = scan_mode ? rst_n_in : async_stage2;
-  assign rst_n_sync_out  = scan_mode ? rst_n_in : sync_stage2;
+  assign rst_n_sync_out  = scan_mode ? rst_n_in : sync_stage3;
 
 endmodule

@@ -737,7 +737,7 @@ module rgbw_demosaic_tb;
       axil_high_edges = 0;
       return;
     end
-    if (axil_high_edges < 3)
+    if (axil_high_edges < 4)
       axil_high_edges++;
 
     // A channel's ready stays low from its handshake until the response is
@@ -882,10 +882,10 @@ module rgbw_demosaic_tb;
       return;
 
     // Register side, at axil_clk edges
-    held = !axil_rst_n || axil_high_edges < 2;
+    held = !axil_rst_n || axil_high_edges < 3;
     slave_quiet_in_reset: assert (!held || {s_axil_awready, s_axil_wready, s_axil_arready,
                                             s_axil_bvalid, s_axil_rvalid} === 5'b00000)
-      else fail($sformatf("AXI4-Lite handshake output high in register reset or before the third edge out of it: awready %b wready %b arready %b bvalid %b rvalid %b",
+      else fail($sformatf("AXI4-Lite handshake output high in register reset or before the fourth edge out of it: awready %b wready %b arready %b bvalid %b rvalid %b",
                           s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
 
     write_response_legal: assert (s_axil_bvalid !== 1'b1 || s_axil_bresp === RESP_OKAY || s_axil_bresp === RESP_SLVERR)
