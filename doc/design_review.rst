@@ -104,7 +104,7 @@ covers it. A bench run is named by its plusarg (``+test=NAME``).
        cycle and was not a timed path.
      - Serious
      - Each reset synchronizer also gives a copy from a flip-flop without
-       asynchronous clear that samples its first stage, which asserts and
+       asynchronous clear that samples its output, which asserts and
        releases at edges.
      - Bench ``core_reset``, ``axil_reset``; sign-off timing
    * - R-2
@@ -226,8 +226,8 @@ covers it. A bench run is named by its plusarg (``+test=NAME``).
        readies then rose while the register file still sampled its reset,
        and a write answered OKAY was lost.
      - Serious
-     - Both copies come from one first stage and release at the same edge,
-       and the readies and the pixel input wait for the synchronous copy
-       (interface 4).
+     - The synchronous copy is the synchronizer's output registered once
+       more, so it always releases one edge later, and the readies and the
+       pixel input wait for it (interface 4).
      - ``make check-reset-release``, which holds that stage over the first
        edge after the release

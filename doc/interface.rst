@@ -255,20 +255,21 @@ Each reset is asserted asynchronously, at any time, and released through a
 two-flop synchronizer in its own domain. Registers that the other domain reads
 (register file, shadow, status, frame count, apply handshake) take a second,
 fully synchronous copy of their domain's reset from a flip-flop without
-asynchronous clear that samples the synchronizer's first stage, so that they
+asynchronous clear that samples the synchronizer's output, so that they
 change only at clock edges. It asserts at the first edge that samples the
-reset low, and both copies release at the same edge.
+reset low and releases one edge after the synchronizer, and no port accepts
+a transfer before it has released.
 
 ===============  =========================  ==================================
 Reset            Minimum length             Accepts again from
 ===============  =========================  ==================================
-``rst_n``        4 cycles of ``clk``        the third rising ``clk`` edge that
+``rst_n``        4 cycles of ``clk``        the fourth rising ``clk`` edge that
                                             samples ``rst_n`` high
-``axil_rst_n``   4 cycles of ``axil_clk``   the third rising ``axil_clk`` edge
+``axil_rst_n``   4 cycles of ``axil_clk``   the fourth rising ``axil_clk`` edge
                                             that samples ``axil_rst_n`` high
 ===============  =========================  ==================================
 
-At the minimum length the synchronous copy is asserted for five edges. Both
+At the minimum length the synchronous copy is asserted for six edges. Both
 resets may be asserted together, in any order and overlap.
 
 4.1 Core reset alone
@@ -287,7 +288,7 @@ load after the reset, which clears it.
 
 The core counts as in reset for a request whose address handshake completes at
 a rising edge from the ``clk`` edge after the first that samples ``rst_n``
-low, through the second ``clk`` edge that samples it high. The
+low, through the third ``clk`` edge that samples it high. The
 core-side registers are ``CTRL``, ``STATUS``, ``FRAME_COUNT`` and, in
 ``rgbw_demosaic_hr``, ``CLIP_COUNT``. A read of any of them in that interval
 answers SLVERR with data 0. ``STATUS``, ``FRAME_COUNT`` and ``CLIP_COUNT``

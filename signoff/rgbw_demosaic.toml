@@ -53,7 +53,7 @@ reason = "scan flip-flops are swapped in after the floorplan and chained after p
 scheme = "reset"
 from   = ["rst_n", "axil_rst_n"]
 modes  = ["func"]
-reason = "each reset asserts asynchronously and is released through one two-flop synchronizer in its own domain, whose first stage also feeds the synchronous copy, so both copies release at one edge"
+reason = "each reset asserts asynchronously and is released through one two-flop synchronizer in its own domain, whose output is registered once more as the synchronous copy"
 
 
 # ----------------------------------------------------------------------------

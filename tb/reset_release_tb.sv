@@ -311,10 +311,10 @@ module reset_release_tb;
     #(LEAD);
   endtask
 
-  // The release lands LEAD before E1, an edge of both clocks. A held stage is
-  // forced low over E1 and released LEAD after it, so that it takes the
-  // release only at E2. A variable keeps its forced value after release
-  // until the flop's next clock edge.
+  // The release lands LEAD before E1, the first edge that samples it high. A
+  // held stage is forced low over E1 and released LEAD after it, so that it
+  // takes the release only at E2. A variable keeps its forced value after
+  // release until the flop's next clock edge.
   task automatic release_register_reset(input bit hold);
     @(posedge axil_clk);
     #(2.0 * CLK_PERIOD - LEAD);
@@ -335,9 +335,11 @@ module reset_release_tb;
     end
   endtask
 
+  // E1 is a clk edge between two axil_clk edges, so that E4 is an edge of
+  // both clocks and a read can complete there.
   task automatic release_core_reset(input bit hold);
     @(posedge axil_clk);
-    #(2.0 * CLK_PERIOD - LEAD);
+    #(CLK_PERIOD - LEAD);
     if (hold) force dut.u_core_reset.`HELD_STAGE = 1'b0;
     rst_n = 1'b1;
     @(posedge clk);
@@ -388,7 +390,8 @@ module reset_release_tb;
   // ==========================================================================
 
   // A write waits on AW and W through the reset, so it completes at the first
-  // edge with the readies high and must then take effect.
+  // edge with the readies high (E4 after a clean release) and must then take
+  // effect.
   task automatic register_case(input bit hold);
     logic [1:0] response;
     string      release_kind;
@@ -424,9 +427,10 @@ module reset_release_tb;
   // Test 2: core reset
   // ==========================================================================
 
-  // A read of CTRL and a start of frame both land on E3. The core leaves
-  // reset for both at one edge, so the frame must be taken exactly when the
-  // read answers OKAY and dropped when it answers SLVERR.
+  // A read of CTRL and a start of frame both land on E4, the first edge out of
+  // core reset after a clean release. The core leaves reset for both at one
+  // edge, so the frame must be taken exactly when the read answers OKAY and
+  // dropped when it answers SLVERR.
   task automatic core_case(input bit hold);
     logic [31:0] data;
     logic [1:0]  response;
@@ -450,22 +454,24 @@ module reset_release_tb;
     release_core_reset(hold);
     clear_output;
 
-    // Read handshake and first tuser beat at E3
+    // Read handshake and first tuser beat at E4
     fork
       begin
+        @(posedge axil_clk);
+        #(LEAD);
         s_axil_arvalid = 1'b1;
         s_axil_araddr  = CTRL_OFFSET;
         @(posedge axil_clk);
-        if (s_axil_arready !== 1'b1) fail("ARREADY is low at E3");
+        if (s_axil_arready !== 1'b1) fail("ARREADY is low at E4");
         #(LEAD);
         s_axil_arvalid = 1'b0;
         @(posedge axil_clk);
-        if (s_axil_rvalid !== 1'b1) fail("no read response after E3");
+        if (s_axil_rvalid !== 1'b1) fail("no read response after E4");
         first_data     = s_axil_rdata;
         first_response = s_axil_rresp;
       end
       begin
-        @(posedge clk);
+        repeat (2) @(posedge clk);
         #(LEAD);
         send_frame;
       end
@@ -477,15 +483,15 @@ module reset_release_tb;
     end else if (first_response === RESP_SLVERR && first_data === 32'd0) begin
       first_taken = 1'b0;
     end else begin
-      fail($sformatf("CTRL read at E3 gave %0d with %s", first_data, response_text(first_response)));
+      fail($sformatf("CTRL read at E4 gave %0d with %s", first_data, response_text(first_response)));
     end
-    if (!hold && !first_taken) fail("CTRL read at E3 answered SLVERR after a clean release");
+    if (!hold && !first_taken) fail("CTRL read at E4 answered SLVERR after a clean release");
     if (first_taken) begin
       outcome = "taken";
-      check_output(1, "frame at E3, CTRL answered OKAY there");
+      check_output(1, "frame at E4, CTRL answered OKAY there");
     end else begin
       outcome = "dropped";
-      check_output(0, "frame at E3, CTRL answered SLVERR there");
+      check_output(0, "frame at E4, CTRL answered SLVERR there");
     end
 
     // The next frame must run on the loaded set in every case
@@ -498,7 +504,7 @@ module reset_release_tb;
     expect_register(STATUS_OFFSET, 32'd0);
     expect_register(FRAME_COUNT_OFFSET, first_taken ? 32'd2 : 32'd1);
     expect_register(LINE_WIDTH_OFFSET, 32'd16);
-    $display("CASE %s: CTRL at E3 %s, frame at E3 %s, %0d frames of %0d lines of %0d beats",
+    $display("CASE %s: CTRL at E4 %s, frame at E4 %s, %0d frames of %0d lines of %0d beats",
              case_name, response_text(first_response), outcome, first_taken ? 2 : 1,
              FRAME_LINES, FRAME_COLUMNS);
   endtask
