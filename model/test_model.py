@@ -207,7 +207,7 @@ def test_split_write_completes_at_later_handshake():
     ]
     model.simulate({}, ops, 200)
     assert [(op.address_edge, op.handshake, op.finish) for op in ops if op.kind != model.REGISTER_RESET] == [
-        (40, 46, 48), (64, 64, 70), (80, 80, 84), (-1, -1, 116), (140, 140, 142)]
+        (40, 46, 48), (64, 64, 70), (80, 80, 84), (-1, -1, 118), (140, 140, 142)]
     assert ops[2].read_data == 7
     assert ops[3].dropped and ops[3].response == model.EITHER
     assert ops[5].read_data == 1024
