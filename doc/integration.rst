@@ -80,10 +80,9 @@ below are those of the released layouts.
 =========  ============  ===============  ================  ==============================
 Chain      Clock         Base length      Revision length   Ports
 =========  ============  ===============  ================  ==============================
-0 to 5     ``clk``       896 each         990 each          ``scan_in[n]``, ``scan_out[n]``
-6          ``clk``       896              991               ``scan_in[6]``, ``scan_out[6]``
-7          ``axil_clk``  163              182               ``scan_in[7]``, ``scan_out[7]``
-Total                    6,435            7,113
+0 to 6     ``clk``       899 or 900       993 or 994        ``scan_in[n]``, ``scan_out[n]``
+7          ``axil_clk``  162              181               ``scan_in[7]``, ``scan_out[7]``
+Total                    6,457            7,135
 =========  ============  ===============  ================  ==============================
 
 The tester drives both clock ports at 25 MHz in phase, so chain 7 shifts on
@@ -103,13 +102,13 @@ table gives its depth and insertion delay on each released layout, from
 ``make scan-enable-report`` with sign-off's parasitics.
 
 ==========================  ====================  ====================
-Figure                      Base (R30)            Revision (HR38)
+Figure                      Base (R33)            Revision (HR41)
 ==========================  ====================  ====================
-Sinks                       6,476                 7,156
-Buffers                     1,017                 1,076
-Buffers in series, at most  15                    11
-Latest arrival, slow        4.42 ns               3.48 ns
-Earliest arrival, fast      0.53 ns               0.62 ns
+Sinks                       6,497                 7,176
+Buffers                     1,011                 1,084
+Buffers in series, at most  17                    14
+Latest arrival, slow        4.57 ns               4.06 ns
+Earliest arrival, fast      0.69 ns               0.60 ns
 ==========================  ====================  ====================
 
 The sinks are the scan enable pins of the scan flip-flops, the test enables
