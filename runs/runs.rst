@@ -44,6 +44,9 @@ R27     99ffd1b   sign-off        +0.096     0          +0.020     0           0
 R28     9293782   sign-off        -3.924     -171.1     -0.061     0           0      912,442
 R29     9b0acf3   sign-off        +0.113     0          +0.020     0           --     910,805
 R30     0ff8924   sign-off        +0.113     0          +0.020     0           0      910,805
+R31     bc5da44   final layout    -2.330     --         +0.020     0           --     926,540
+R32     97b2eff   sign-off        +0.052     --         +0.021     0           --     909,923
+R33     85ea174   sign-off        +0.006     0          +0.020     0           0      915,936
 ======  ========  ==============  =========  =========  =========  ==========  =====  =============
 
 R09 is a study of R08's routed layout, and its figures are those of the
@@ -63,9 +66,13 @@ timed R26 again with the scan enable free in shift mode, where its WNS and
 TNS are those of shift mode and its hold that of shift mode at the fast
 corner (``r28_scan_enable_timing.rst``). R29 built the base with the enable
 tree and was stopped in its record run's DRC (``r29_net_names.rst``), and
-R30, the same layout with the tree's nets renamed, is the released base
-layout (``hr38_release_layout.rst``). From R28 on the WNS and hold columns
-come from sign-off's slack check.
+R30, the same layout with the tree's nets renamed, was the base layout of
+release 1.1 (``hr38_release_layout.rst``). From R28 on the WNS and hold
+columns come from sign-off's slack check, except for R31 and R32, whose
+figures are the ECO's after its last routing. R31 to R33 laid out the
+ratio and reset repairs: R31 missed setup in the ratio path, R32 failed
+sign-off's crossings check and was stopped in DRC, and R33 is the released
+base layout (``r33_rtl_repairs.rst``).
 
 The runs of the highlight-recovery revision are named HR and numbered in
 the same sequence. The table gives them on the same terms.
@@ -94,6 +101,9 @@ HR35    9293782   clock tree      --         --         --         --          -
 HR36    43a1cfc   detailed route  --         --         --         --          --     --
 HR37    b8ce998   detailed route  --         --         --         --          --     --
 HR38    0ff8924   sign-off        +0.053     0          +0.021     0           0      958,856
+HR39    bc5da44   final layout    +0.082     --         +0.020     0           --     959,965
+HR40    97b2eff   detailed route  -0.147     --         +0.019     0           --     --
+HR41    85ea174   sign-off        +0.050     0          +0.021     0           0      962,267
 ======  ========  ==============  =========  =========  =========  ==========  =====  =============
 
 HR15 synthesized to 100,607 instances and was stopped in the tree stage,
@@ -121,5 +131,9 @@ HR30 to HR35 were trials of the tree stage on the working trees of the
 commits given, with the revision settings of each trial, and their area is
 that after the tree stage (``hr30_density_trials.rst``). HR36 and HR37
 routed the settings of HR35 and HR37's trial and were stopped in detailed
-routing for R29's net names. HR38 is the released revision layout
-(``hr38_release_layout.rst``).
+routing for R29's net names. HR38 was the revision layout of release 1.1
+(``hr38_release_layout.rst``). HR39 to HR41 laid out the ratio and reset
+repairs with R31 to R33 (``r33_rtl_repairs.rst``): HR39 closed on the RTL
+of R31 and was not used, HR40 was stopped in its ECO's second round, with
+the figures of its ECO there, and HR41 is the released revision layout.
+HR39's figures are its ECO's after the last routing.

@@ -11,10 +11,10 @@ Registers sit behind AXI4-Lite.
 
 ![Routed block](runs/layout.png)
 
-The picture is the routed base block of run R30: the west column of five
+The picture is the routed base block of run R33: the west column of five
 SRAMs holds the raw lines B1 to B5, the east column B6 and the white lines
 W1 to W4, and the logic fills the spine and the channels between them. The
-revision's layout HR38 is in `runs/layout_hr.png`.
+revision's layout HR41 is in `runs/layout_hr.png`.
 
 A second revision, `rgbw_demosaic_hr`, adds highlight recovery in the same
 outline and pins: above a programmable knee each reconstructed channel is
@@ -26,116 +26,133 @@ delivered.
 ## Targets
 
 The table gives every target against the released layout of each revision
-and the run that measured it: R30 for the base and HR38 for the revision,
-each through `signoff run` in both modes, the project's own checks and
-`signoff run --release`. Both release runs printed `SIGNOFF PASS`. The
-base is signed off. The revision passes every item of the sign-off command and every
-project check but one: west channel 2 is 0.009 over the project's region
-density budget after routing, so the revision is released from HR38 but not
-counted as signed off, and the miss stands in `signoff/pending` with its
-figure.
+and the run that measured it: R33 for the base and HR41 for the revision,
+both laid out on commit `85ea174`, each through `make signoff` or the
+project's own checks, `signoff run --record` and `signoff run --release`
+in the project's checkout. The base's release run printed `SIGNOFF PASS`, and the base is signed off. The revision is released from HR41 but not signed off: its release run failed in two checks of the sign-off command, one antenna net and four clock pins over the slew limit, and west channel 1 is over the project's region density budget. The three misses stand in `signoff/pending` with their figures.
 
 | Target | Limit | Base | Revision |
 |---|---|---|---|
-| Core clock, slow corner, `func` | 8.47 ns, WNS >= 0 | met, +0.113 ns (R30) | met, +0.053 ns (HR38) |
-| Register clock | 16.94 ns, `clk` / 2 | timed with the core clock (R30) | timed with the core clock (HR38) |
-| Scan shift and capture | 40 ns, `scan_en` timed from its port | met in `shift` at every corner, setup +22.389 ns, hold +0.020 ns; `scan_en` reaches its last pin 4.42 ns after the port at slow, through at most 15 buffers (R30) | met in `shift` at every corner, setup +20.750 ns, hold +0.021 ns; `scan_en` reaches its last pin 3.48 ns after the port at slow, through at most 11 buffers (HR38) |
-| Hold, every corner | >= 0 with 0.05 ns uncertainty | met, +0.020 ns at fast (R30) | met, +0.021 ns at fast (HR38) |
-| Port budgets | in 3.4 ns, out 4.2 ns, AXI4-Lite 7.6 ns | sign-off `sdc`, `constrained`, `exceptions` pass (R30) | sign-off `sdc`, `constrained`, `exceptions` pass (HR38) |
-| Slew, capacitance | library limits | met, worst 290.9 fF against 300 fF (R30) | met, worst 281 fF (HR38) |
-| Clock insertion | <= 3.0 ns | 2.849 ns (`checks/clock_tree.tcl`, R30) | 2.607 ns (HR38) |
-| Clock skew | <= 0.6 ns | 0.431 ns; `axil_clk` mean 0.011 ns before the `clk` mean (R30) | 0.429 ns; `axil_clk` mean 0.003 ns after the `clk` mean (HR38) |
-| Clock-pin slew | <= 150 ps at typical | met, 110.6 ps (R30) | met, 99.2 ps (HR38) |
-| Outline | 3:2 from 50% at RTL freeze | 2222.40 x 1481.76 um, 3,293,063 um2, utilization 49.78% (R04) | the base's die, core, pins and pin order (sign-off `frozen`, HR38 against R30); utilization 54.33% |
-| Pins, layers, macros | requirements' edges, Metal1 to Metal5 | floorplan check passes (R30, CI) | floorplan and scan check passes at placement (CI) |
-| Region density | <= 65% after repair | met, densest 0.630 at the fence of `u_buffer_b1` (R30) | missed in one region: west channel 2 at 0.659, every other region within 0.646, 62.5% of the free core used (HR38); release 1.0 had three regions over, worst 0.685 (HR28) |
-| Static IR drop | <= 3% on VDD and VSS | 0.11% VDD, 0.12% VSS (R30) | 0.10% VDD, 0.08% VSS (HR38) |
-| Power | -- | 101.7 mW on the sustained workload, typical corner (R30) | 96.9 mW on its sustained workload (HR38) |
+| Core clock, slow corner, `func` | 8.47 ns, WNS >= 0 | met, +0.006 ns (R33) | met, +0.050 ns (HR41) |
+| Register clock | 16.94 ns, `clk` / 2 | timed with the core clock (R33) | timed with the core clock (HR41) |
+| Scan shift and capture | 40 ns, `scan_en` timed from its port | met in `shift` at every corner, setup +21.209 ns, hold +0.020 ns; `scan_en` reaches its last pin 4.57 ns after the port at slow, through at most 17 buffers (R33) | met in `shift` at every corner, setup +21.522 ns, hold +0.021 ns; `scan_en` reaches its last pin 4.06 ns after the port at slow, through at most 14 buffers (HR41) |
+| Hold, every corner | >= 0 with 0.05 ns uncertainty | met, +0.020 ns at fast (R33) | met, +0.021 ns at fast (HR41) |
+| Port budgets | in 3.4 ns, out 4.2 ns, AXI4-Lite 7.6 ns | sign-off `sdc`, `constrained`, `exceptions` pass (R33) | sign-off `sdc`, `constrained`, `exceptions` pass (HR41) |
+| Slew, capacitance | library limits | met, worst 279.7 fF against 300 fF (R33) | met, worst 294 fF against 300 fF (HR41) |
+| Clock insertion | <= 3.0 ns | 2.791 ns (`checks/clock_tree.tcl`, R33) | 2.861 ns (HR41) |
+| Clock skew | <= 0.6 ns | 0.514 ns; `axil_clk` mean 0.074 ns before the `clk` mean (R33) | 0.563 ns; `axil_clk` mean 0.023 ns before the `clk` mean (HR41) |
+| Clock-pin slew | <= 150 ps at typical | met, 104.7 ps (R33) | missed at 4 of 7,135 pins, worst 198.1 ps (HR41) |
+| Outline | 3:2 from 50% at RTL freeze | 2222.40 x 1481.76 um, 3,293,063 um2, utilization 49.78% (R04) | the base's die, core, pins and pin order (sign-off `frozen`, HR41 against R33); utilization 62.7% of the free core after routing |
+| Pins, layers, macros | requirements' edges, Metal1 to Metal5 | floorplan check passes (R33, CI) | floorplan and scan check passes at placement (CI) |
+| Region density | <= 65% after repair | met, densest 0.644 at the fence of `u_buffer_w1` (R33) | missed in one region: west channel 1 at 0.663, every other region within 0.645 (HR41); release 1.1 had west channel 2 at 0.659 (HR38) |
+| Static IR drop | <= 3% on VDD and VSS | 0.13% VDD, 0.09% VSS (R33) | 0.09% VDD, 0.08% VSS (HR41) |
+| Power | -- | 102.7 mW on the sustained workload, typical corner (R33) | 97.7 mW on its sustained workload (HR41) |
 | Throughput | >= 1.0 pixel per cycle | 1.000 (bench) | 1.000 (bench) |
 | Latency | <= 4 lines + 40 cycles | 4 lines + 31 cycles (bench) | 4 lines + 31 cycles (bench) |
-| Size | about 30,000 cells (32,400 for the revision), ceiling 60,000 and 64,800 | sign-off `size` passes, 50,924 cells synthesized (R30) | sign-off `size` passes, 60,312 cells synthesized, 48,246 without buffers and ties (HR38) |
+| Size | about 30,000 cells (32,400 for the revision); sign-off allows 1.5 times, 45,000 and 48,600, buffers and ties aside | sign-off `size` passes, 40,801 cells, 51,076 with buffers and ties (R33) | sign-off `size` passes, 48,199 cells, 60,399 with buffers and ties (HR41) |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% lines, 98.1% branches; 28 of 30 and 19 of 20 | 98.3% lines, 96.5% branches; 28 of 30 and 19 of 20 |
-| Routing, DRC, LVS, antennas | clean | pass (R30) | pass (HR38) |
-| Gate simulation, equivalence, rtl | pass | pass (R30) | pass (HR38) |
-| Scan flush, four-state | pass | 8 chains of 6,435 flip-flops flushed, no unknown control output (R30) | 8 chains of 7,113 flip-flops flushed, no unknown control output (HR38) |
+| Routing, DRC, LVS, antennas | clean | pass (R33) | routing, DRC and LVS pass; `antenna` missed on one net (HR41) |
+| Gate simulation, equivalence, rtl | pass | pass (R33) | pass (HR41) |
+| Scan flush, four-state, reset release | pass | 8 chains of 6,457 flip-flops flushed, no unknown control output, a write at the first ready edge after a release kept (R33) | 8 chains of 7,135 flip-flops flushed, no unknown control output, a write at the first ready edge after a release kept (HR41) |
 
 ## State
 
-The figures come from the runs of release 1.1: R30 for the base and HR38
-for the revision, each built on commit `0ff8924` in a fresh checkout from
-placement on, on the synthesis and floorplan of earlier runs with the same
-inputs (R29, HR36), and from their record, sign-off and release runs on the
-later commits, which change no input of either revision's flow stages. The base's
-placement came out equal (SHA-1) in R30, in HR38's build and in CI. During
-R30's detailed routing its build lost the global-route stage's files to a
-stray stage preparation, and the flow went on from the routed database
-(`runs/hr38_release_layout.rst`). CI on a clean checkout of `56f0f98`
-(empty HOME) passed in 22 minutes, and its placements of both revisions
-were R30's and HR38's byte for byte. The bench, coverage and mutant figures come from the current
-commit.
+The figures come from the runs of release 1.2: R33 for the base and HR41
+for the revision, laid out from synthesis on commit `85ea174` in fresh
+checkouts at eight threads, and from their sign-off, record and release
+runs in the project's checkout on the later commits, which change no input
+of either revision's flow stages. CI on a clean checkout of `c640db2`
+(empty HOME) passed, and its placements of both revisions were R33's and
+HR41's byte for byte (SHA-1 `b10426e` and `d9b979e`). It took 45 minutes
+beside two flow runs on the same machine. The bench, coverage and mutant
+figures come from the current commit.
 
-RTL freeze: the base RTL is frozen at commit `260d5de`. Its synthesized
+Release 1.2 mends two faults of the RTL in both revisions
+(`runs/r33_rtl_repairs.rst`):
+
+- The ratio units clipped a colour-to-W ratio at 4095/mant instead of at
+  the Q1.11 limit, so a flat colour brighter than its W left with two hues.
+  The scaled same-colour sum now keeps 13 bits and the ratio is clamped at
+  4095 (specification 3.2). The cases `borders` and `hr_corners` hold flat
+  fields at ratios 1.5 and 1.9, which fail on the earlier RTL.
+- The two copies of each reset came from separate first stages, so a
+  release close to an edge could raise the readies while the register file
+  still sampled its reset, and a write answered OKAY was lost. The
+  synchronous copy is now the synchronizer's output registered once more,
+  and the readies and the pixel input wait for it, so every port accepts
+  again from the fourth edge that samples its reset high (interface 4).
+  `make check-reset-release` holds the synchronizer's first stage over the
+  first edge after each release, and it loses the write on the earlier RTL.
+
+The layouts changed with the RTL: R31 missed setup in the new ratio path,
+and R32 failed sign-off's crossings check with a first stage that fed both
+copies. The outline, pins, pin order and every target are unchanged. Both
+revisions were laid out anew, so there is no ECO script or patch of the
+earlier layouts.
+
+RTL freeze: the base RTL was frozen at commit `260d5de`. Its synthesized
 standard-cell area with scan flip-flops is 764,042 um2, and 50% utilization
 at 3:2 gives a die of 2222.40 x 1481.76 um (3,293,063 um2), with a core of
 2182.08 x 1436.40 um inside a 20 um ring. The flow fixes that die for both
-revisions. No report since has called for a change of the base RTL.
+revisions. Since then only the two repairs above have changed the base RTL.
 
-Scan enable: sign-off now times `scan_en` from its port in shift mode at
+Scan enable: sign-off times `scan_en` from its port in shift mode at
 25 MHz, setup and hold at both corners, with a 0 to 10 ns input delay
-(integration notes, section 5). On R26, the base of release 1.0, the
-enable ran through a string of up to 69 buffers and missed setup by 3.9 ns
-(`runs/r28_scan_enable_timing.rst`), so the base's layout changed in that
-respect. Both revisions build the enable in their resize hook as a placed
-tree, eight sinks to a driver and four levels deep, and the flow times it
-at the core clock from the tree stage on, so that repair adds the
-repeaters and hold cells that it needs. The table of the integration notes
-gives its depth and insertion delay in both layouts. Shift mode now times
-the functional paths too, so both configurations declare the two clocks
-related.
+(integration notes, section 5). Both revisions build the enable in their
+resize hook as a placed tree, eight sinks to a driver and four levels deep,
+and the flow times it at the core clock from the tree stage on, so that
+repair adds the repeaters and hold cells that it needs. The table of the
+integration notes gives its depth and insertion delay in both layouts.
+Shift mode also times the functional paths, so both configurations declare
+the two clocks related.
 
-The base is signed off. `make signoff` for R30 in its own checkout printed
-`SIGNOFF PASS rgbw_demosaic: 29 passed; not applicable: lock, frozen,
-rebuilt, levels, faults` (the lock is N/A outside the project's workspace),
-and every project check passed: the scan flush of all eight chains, the
-four-state check, clock insertion, skew and offset, and region density.
-`signoff run --record` on the checks that give the recorded figures wrote
-the base's rows of `runs/signoff.csv`, and `signoff run --release` in the
-project's checkout printed `SIGNOFF PASS rgbw_demosaic: 30 passed; not
-applicable: frozen, rebuilt, levels, faults`. `make handoff` built and
-checked the base's views from R30 (128 checks passed, the shift-mode
-Liberty views included). `signoff/pending` holds no row of the base.
+Size: sign-off's `size` check holds the synthesized netlist, buffers and
+ties aside, to 1.5 times the planned cells of the specification, 30,000 for
+the base and 32,400 for the revision. The base synthesizes to 40,801 such cells against 45,000 (51,076 with buffers and ties, R33) and the revision to 48,199 against 48,600 (60,399, HR41), so `size` passes in both, the revision by 0.8%.
+
+The base is signed off. `make signoff` for R33 in the project's checkout
+ran every check of the sign-off command, and all passed but `record`,
+whose figures in `runs/signoff.csv` were still R30's. `signoff run
+--record` then wrote the base's rows, and `signoff run --release` printed
+`SIGNOFF PASS rgbw_demosaic: 30 passed; not applicable: frozen, rebuilt, levels, faults`. Every project check passed: the scan flush of all eight
+chains, the four-state check, the reset release check, clock insertion,
+skew and offset, and region density. `make handoff` built and checked the base's views from R33 (128 checks passed, the shift-mode Liberty views included). `signoff/pending` holds
+no row of the base.
 
 The revision: the specification (section 8), the interface registers, the
 design review of the revision (HR-1 to HR-7), the model, twelve generated
-bench runs, the RTL as a change set on the frozen base, its bench, coverage
-and mutants, and the build and checks of both revisions from one checkout
-are in place, and CI runs it through placement. The revision maps its
-registers to the Q-only flip-flop `sg13g2_dfrbpq_1` and reads 54.33% of the
-base's free core after synthesis (`runs/hr28_register_area.rst`). HR38
-takes the base's pins from the base's pin placement. `signoff run
---release` on it in the project's checkout printed `SIGNOFF PASS
-rgbw_demosaic_hr: 31 passed; not applicable: rebuilt, levels, faults`,
-including `frozen` against R30's final layout (pins, pin order and outline,
-0 changes). The project's scan flush, four-state and clock tree checks
-passed. `signoff run --record` wrote the revision's rows of
-`runs/signoff.csv`, and `make REVISION=hr handoff` built and checked its
-views from HR38 (128 checks passed).
+bench runs, the RTL as a change set on the base, its bench, coverage and
+mutants, and the build and checks of both revisions from one checkout are
+in place, and CI runs it through placement. HR41 takes the base's pins from
+R33's pin placement. `make signoff` was not run on HR41. Its sign-off run is
+`signoff run --release` in the project's checkout, after `signoff run
+--record` wrote the revision's rows of `runs/signoff.csv`, and the
+project's checks ran on the record run's parasitics. The release run
+printed `SIGNOFF FAIL rgbw_demosaic_hr (not signed off): 29 passed; failed: antenna, clocks; not applicable: rebuilt, levels, faults`. It passed `frozen` against R33's final layout (pins,
+pin order and outline, 0 changes). The project's scan flush, four-state,
+reset release and clock tree checks passed. `make REVISION=hr handoff` built and checked its views from HR41 (128 checks passed).
 
-The revision is not signed off, because west channel 2 reads 0.659 after
-routing against the project's budget of 65% in every region. HR38 places
-the fences for the density that they reach after the tree stage, shares
-ties over 120 um, gives the tree builder `sg13g2_buf_4` leaves and repairs
-long nets at 500 um with a 30% margin after the tree. With these, 62.5% of
-the free core is used instead of 63.8%, and after the tree stage every
-region was within 0.646 (`runs/hr30_density_trials.rst`). The ECO's hold
-repair after routing then added 1,862 um2 of delay cells in west channel 2
-(`runs/hr38_release_layout.rst`). Earlier attempts reached 0.716 (HR25),
-0.685 with three regions over (HR28) and 0.675 (HR29). The row `density_hr`
-in `signoff/pending` holds the figure (review case HR-1). `make REVISION=hr
-signoff` exits non-zero while the density check fails. The revision adds
-14.8% of synthesized area to the base in a hierarchical synthesis of both,
-86% of it in the three same-colour averages and the blend, against the 8%
-that the requirement names.
+The revision is not signed off. Three items are open, each in
+`signoff/pending` with its figure:
+
+- `antenna`: one net, `eco_split_122766` on Metal3, reaches a ratio of 390
+  against 200. The ECO split it after the router's antenna repair, and the
+  ECO's re-check rounds do not judge antennas.
+- `clocks`: four clock pins read up to 198.1 ps of slew at the typical
+  corner against 150 ps. The leaf net that drives them was not traced in
+  this release.
+- Region density: west channel 1 reads 0.663 after routing against the
+  project's budget of 65%, after about 0.655 at the tree stage. HR39, on
+  the RTL before the reset change, held every region within 0.640, and
+  HR38 of release 1.1 missed in west channel 2 at 0.659.
+
+The first two are first misses on this RTL, and both are the kind of fault
+that a scripted ECO on HR41's routed database can mend (a diode or a
+reroute of one net, and a stronger leaf driver). No run of this release
+tried it. The revision adds 14.8% of synthesized area to the base in a
+hierarchical synthesis of both (release 1.1), 86% of it in the three
+same-colour averages and the blend, against the 8% that the requirement
+names.
 
 ## What sign-off does not check in full
 
@@ -143,7 +160,8 @@ The sign-off command prints notes where it checks less than the whole. On
 both released layouts they say:
 
 - `rtl` proves all but a few compare points and leaves those to 20,000
-  random cycles: 6 of 22,288 in the base (`ratio[11]` of the three ratio units and 3 more) and 7 of 24,310 in the revision (the same three and 4 more) are not proved.
+  random cycles: 3 of 22,354 in the base (`plane_product[23]`, `[47]` and
+  `[71]` of the solver) and 3 of 24,376 (the same three) in the revision are not proved.
 - Both equivalence checks, `rtl` and `equiv`, compare only with `scan_en`
   and `scan_mode` low, and leave the `scan_out` ports out. The chains are
   covered by the project's scan flush instead.
@@ -180,8 +198,10 @@ undefined while `m_axis_tvalid` is low, and only there do they show.
 Known weaknesses: the four-state check simulates the RTL as Yosys
 elaborates it, because Icarus cannot elaborate part-selects of indexed
 packed arrays; the ECO's hold cells join no fence and can land in a
-channel, as in HR38; the enable tree reaches 11 to 15 buffers in series
-once repair has added repeaters, against its four levels; the routed block
+channel, as in HR38; the enable tree reaches 14 to 17 buffers in series
+once repair has added repeaters, against its four levels; the ECO gives a
+net that still fails setup a drive buffer in series with the one of its
+round before, which took R31 from -0.83 ns to -2.33 ns over five rounds; the routed block
 before the ECO still reads below the estimate after the tree, because the
 longest nets are routed beyond their Steiner length, and the ECO closes
 that gap; the ECO cannot remove a cell in the detailed router's session,
@@ -222,7 +242,8 @@ Verilator, Python 3 with numpy and pytest, and the IHP SG13G2 kit under
 The test command is `make ci`: for each revision, the model's checks,
 `signoff run --only lock,design,bench,mutants,coverage`, the flow through
 global placement, the floorplan and scan check on the placed database, and
-`signoff run --early` on it, and the four-state check of the base. `make
+`signoff run --early` on it, the reset release check of each revision,
+and the four-state check of the base. `make
 place` runs the flow to placement alone, and `make test` the model and bench
 checks alone. `make signoff` rebuilds the layout to GDS, runs the sign-off
 command in both modes and then the project's own checks (`make own-checks`);
