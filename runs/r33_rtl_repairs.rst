@@ -141,7 +141,11 @@ HR41's release run failed two checks: one net over the antenna rule,
 ``eco_split_122766`` on Metal3 at ``u_buffer_b2.pack[59]`` (ratio 389.7
 against 200), which the ECO split after the router's antenna repair, and
 four clock pins over the 150 ps slew limit at the typical corner, worst
-198.1 ps at ``u_frame_control.infill_west_edge[1]``. Its densest region,
+198.1 ps at ``u_frame_control.infill_west_edge[1]``. That pin's leaf net,
+``clknet_4_9_0_u_frame_control.step_clk``, runs from its ``sg13g2_buf_8``
+at (379, 132) um to sinks at (308, 620) and (815, 280) um, because the
+flip-flops of the frame control's gated clock stand beside the windows
+that they steer. Its densest region,
 west channel 1, reads 0.663 against the project's budget of 65%; the route
 stage added 0.8 points there (731 um2 of repeaters, resized drivers,
 antenna diodes and hold cells, from ``flow/area_growth.py``). All three
@@ -158,8 +162,8 @@ and 5% OCV.
 
 HR39 and R32 were not released, and their figures are the ECO's, not
 sign-off's. R32's DRC did not finish. No ECO on HR41's routed database was
-tried for its antenna net and its four clock pins, and the leaf net that
-drives those pins was not traced. ``make signoff`` was not run on HR41;
+tried for its antenna net and its four clock pins, and only the worst
+pin's leaf net was traced. ``make signoff`` was not run on HR41;
 its release run stands in for it, and the project's checks ran on the
 record run's parasitics. The ECO's stacking of drive buffers
 in series on a net that still fails, seen in R31, is left in the flow,

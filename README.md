@@ -139,8 +139,10 @@ The revision is not signed off. Three items are open, each in
   against 200. The ECO split it after the router's antenna repair, and the
   ECO's re-check rounds do not judge antennas.
 - `clocks`: four clock pins read up to 198.1 ps of slew at the typical
-  corner against 150 ps. The leaf net that drives them was not traced in
-  this release.
+  corner against 150 ps. The worst hangs on a leaf net of the frame
+  control's gated clock whose `sg13g2_buf_8` stands about 490 um from its
+  farthest sink, because that unit's flip-flops are placed beside the
+  windows that they steer, across the die.
 - Region density: west channel 1 reads 0.663 after routing against the
   project's budget of 65%, after about 0.655 at the tree stage. HR39, on
   the RTL before the reset change, held every region within 0.640, and
