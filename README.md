@@ -61,11 +61,11 @@ The figures come from the runs of release 1.2: R33 for the base and HR41
 for the revision, laid out from synthesis on commit `85ea174` in fresh
 checkouts at eight threads, and from their sign-off, record and release
 runs in the project's checkout on the later commits, which change no input
-of either revision's flow stages. CI on a clean checkout of `c640db2`
-(empty HOME) passed, and its placements of both revisions were R33's and
-HR41's byte for byte (SHA-1 `b10426e` and `d9b979e`). It took 45 minutes
-beside two flow runs on the same machine. The bench, coverage and mutant
-figures come from the current commit.
+of either revision's flow stages. CI on a clean checkout of `2c133cb`
+(empty HOME) passed in 20 minutes, and its placements of both revisions
+were R33's and HR41's byte for byte (SHA-1 `b10426e` and `d9b979e`). The
+later commits change only the README, `signoff/pending` and a run record.
+The bench, coverage and mutant figures come from the current commit.
 
 Release 1.2 mends two faults of the RTL in both revisions
 (`runs/r33_rtl_repairs.rst`):
