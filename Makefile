@@ -26,6 +26,7 @@ ifeq ($(REVISION),base)
   HANDOFF_DIR  ?= build/handoff
   HANDOFF_WORK ?= $(WORK_HOME)/handoff
   SOURCES      :=
+  FINAL_STAGE  := finish
 else ifeq ($(REVISION),hr)
   DESIGN_TOP   := rgbw_demosaic_hr
   DESIGN_JSON  := eco/hr/design.json
@@ -39,6 +40,7 @@ else ifeq ($(REVISION),hr)
   FROZEN_DEF   := $(WORK_HOME)/frozen/rgbw_demosaic_hr_start.def
   BASE_PINS    := $(WORK_HOME)/results/ihp-sg13g2/rgbw_demosaic/base/3_2_place_iop.tcl
   BASE_PLACE   := base-place
+  FINAL_STAGE  := eco
 else
   $(error REVISION is base or hr, not '$(REVISION)')
 endif
@@ -51,6 +53,16 @@ HANDOFF_DESIGN := $(DESIGN_TOP)
 
 FLOW_VARIANT ?= $(REVISION)
 RESULTS      := $(WORK_HOME)/results/ihp-sg13g2/rgbw_demosaic/$(FLOW_VARIANT)
+
+# The revision's final layout is its finished layout after the final ECO,
+# in a results folder of its own
+ifeq ($(FINAL_STAGE),eco)
+  FINAL_RESULTS := $(RESULTS)_eco
+else
+  FINAL_RESULTS := $(RESULTS)
+endif
+CHECK_RESULTS   := $(FINAL_RESULTS)
+HANDOFF_RESULTS := $(FINAL_RESULTS)
 
 # Placement and repair repeat exactly only at a fixed thread count
 NUM_CORES    := 8
@@ -65,7 +77,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        FLOW_VARIANT=$(FLOW_VARIANT) \
        NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place place-check early test ci signoff cts route finish layout-image clean-flow \
+.PHONY: synth floorplan place place-check early test ci signoff cts route finish eco layout-image clean-flow \
         hr-sources base-place scan-enable-report
 
 # ----------------------------------------------------------------------------
@@ -133,6 +145,43 @@ finish: route
 base-place:
 	$(MAKE) --no-print-directory REVISION=base FLOW_VARIANT=base place
 
+# ----------------------------------------------------------------------------
+# Final ECO
+# ----------------------------------------------------------------------------
+
+# Antenna nets and clock leaves that the route stage leaves over their
+# limits are mended on the finished layout (flow/final_eco.tcl), and the
+# flow's final report and GDS are made again from the result. The step is
+# redone when the finished layout, the scripts or the flow settings change.
+ECO_FOLDERS = RESULTS_DIR=$(abspath $(FINAL_RESULTS)) \
+              LOG_DIR=$(WORK_HOME)/logs/ihp-sg13g2/rgbw_demosaic/$(FLOW_VARIANT)_eco \
+              REPORTS_DIR=$(WORK_HOME)/reports/ihp-sg13g2/rgbw_demosaic/$(FLOW_VARIANT)_eco \
+              OBJECTS_DIR=$(WORK_HOME)/objects/ihp-sg13g2/rgbw_demosaic/$(FLOW_VARIANT)_eco
+ECO_INPUTS  = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc flow/final_eco.tcl flow/final_eco_extract.tcl \
+              flow/config.mk
+
+ifeq ($(FINAL_STAGE),eco)
+eco: finish
+	@stamp=$$(cat $(ECO_INPUTS) | sha256sum | cut -d ' ' -f 1); \
+	if [ -f $(FINAL_RESULTS)/6_final.gds ] && [ "$$(cat $(FINAL_RESULTS)/final_eco.stamp 2>/dev/null)" = "$$stamp" ]; then \
+	  echo "eco: unchanged, kept"; exit 0; \
+	fi; \
+	set -e; \
+	rm -rf $(FINAL_RESULTS); \
+	mkdir -p $(FINAL_RESULTS); \
+	cp $(RESULTS)/6_final.sdc $(FINAL_RESULTS)/6_1_fill.sdc; \
+	cp $(RESULTS)/6_final.sdc $(FINAL_RESULTS)/6_final.sdc; \
+	cp $(RESULTS)/scan_chains.txt $(RESULTS)/clock_period.txt $(FINAL_RESULTS)/; \
+	$(ORFS) $(ECO_FOLDERS) DMS_FINAL_ECO_INPUT=$(abspath $(RESULTS)/6_final.odb) \
+	  RUN_SCRIPT=$(CURDIR)/flow/final_eco.tcl RUN_LOG_NAME_STEM=6_0_final_eco run; \
+	test -f $(FINAL_RESULTS)/6_1_fill.odb; \
+	$(ORFS) $(ECO_FOLDERS) do-6_report do-gds; \
+	echo $$stamp > $(FINAL_RESULTS)/final_eco.stamp
+else
+eco: finish
+	@echo "eco: the base's finished layout is its final layout"
+endif
+
 layout-image: place
 	openroad -python -exit flow/layout_image.py $(RESULTS)/3_place.odb build/layout.png 900
 
@@ -155,7 +204,7 @@ scan-enable-report:
 	  spef=$$(ls $(SIGNOFF_OUT)/parasitics/$$corner*.spef 2>/dev/null | head -n 1); \
 	  if [ -z "$$spef" ]; then echo "scan-enable-report: no $$corner SPEF in $(SIGNOFF_OUT)/parasitics"; exit 1; fi; \
 	  case $$corner in slow) libs="$(HANDOFF_SLOW_LIBS)";; fast) libs="$(HANDOFF_FAST_LIBS)";; esac; \
-	  SCAN_ENABLE_CORNER=$$corner SCAN_ENABLE_LIBS="$$libs" SCAN_ENABLE_ODB=$(RESULTS)/6_final.odb \
+	  SCAN_ENABLE_CORNER=$$corner SCAN_ENABLE_LIBS="$$libs" SCAN_ENABLE_ODB=$(FINAL_RESULTS)/6_final.odb \
 	    SCAN_ENABLE_SPEF=$$spef SCAN_ENABLE_REPORT=$(CHECKS_WORK)/scan_enable_$$corner.rpt \
 	    openroad -no_init -no_splash -exit flow/scan_enable_report.tcl > $(CHECKS_WORK)/scan_enable_$$corner.log 2>&1 \
 	    || { tail -n 20 $(CHECKS_WORK)/scan_enable_$$corner.log; exit 1; }; \
@@ -188,7 +237,7 @@ endif
 
 # Full sign-off from a clean checkout: the layout, the sign-off command in
 # every mode, then the project's own checks on the same layout
-signoff: finish $(FROZEN_DEF)
+signoff: $(FINAL_STAGE) $(FROZEN_DEF)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory REVISION=$(REVISION) own-checks CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \

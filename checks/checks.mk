@@ -5,7 +5,8 @@
 
 CHECKS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 
-RESULTS      ?= build/flow/results/ihp-sg13g2/rgbw_demosaic/base
+RESULTS       ?= build/flow/results/ihp-sg13g2/rgbw_demosaic/base
+CHECK_RESULTS ?= $(RESULTS)
 CHECKS_WORK  ?= build/checks
 CHECK_TOP    ?= rgbw_demosaic
 CHECK_DESIGN ?= design.json
@@ -23,7 +24,7 @@ FOUR_STATE_FRONTEND ?= yosys
 # Commands
 # ----------------------------------------------------------------------------
 
-CHECK_SCAN = python3 $(CHECKS_DIR)/scan_shift.py --results $(RESULTS) --work $(CHECKS_WORK)/scan_shift \
+CHECK_SCAN = python3 $(CHECKS_DIR)/scan_shift.py --results $(CHECK_RESULTS) --work $(CHECKS_WORK)/scan_shift \
              --top $(CHECK_TOP) $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST))
 
 CHECK_FOUR_STATE = python3 $(CHECKS_DIR)/four_state.py --work $(CHECKS_WORK)/four_state \
@@ -32,11 +33,11 @@ CHECK_FOUR_STATE = python3 $(CHECKS_DIR)/four_state.py --work $(CHECKS_WORK)/fou
 CHECK_RESET_RELEASE = python3 $(CHECKS_DIR)/reset_release.py --work $(CHECKS_WORK)/reset_release \
                       --top $(CHECK_TOP) --design $(CHECK_DESIGN)
 
-CHECK_CLOCKS = RESULTS=$(abspath $(RESULTS)) CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
+CHECK_CLOCKS = RESULTS=$(abspath $(CHECK_RESULTS)) CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
                CLOCK_WORK=$(abspath $(CHECKS_WORK))/clock_tree \
                openroad -no_init -no_splash -exit $(CHECKS_DIR)/clock_tree.tcl
 
-CHECK_DENSITY = openroad -python -no_init -no_splash $(CHECKS_DIR)/density.py --results $(RESULTS) \
+CHECK_DENSITY = openroad -python -no_init -no_splash $(CHECKS_DIR)/density.py --results $(CHECK_RESULTS) \
                 --work $(CHECKS_WORK)/density
 
 # ----------------------------------------------------------------------------

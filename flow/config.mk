@@ -335,6 +335,19 @@ export DMS_ECO_DRIVE_CAP     = 0.05
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # ----------------------------------------------------------------------------
+# Final ECO
+# ----------------------------------------------------------------------------
+
+# Sign-off's clock-pin slew limit at typical (ns) and the margin below it
+# (percent) at which a leaf is split. Sinks of one leaf within the group
+# distance (um) of each other stay on one driver.
+export DMS_FINAL_ECO_CLOCK_SLEW     = 0.150
+export DMS_FINAL_ECO_MARGIN         = 10
+export DMS_FINAL_ECO_GROUP_DISTANCE = 100
+export DMS_FINAL_ECO_DIODE          = sg13g2_antennanp
+export DMS_FINAL_ECO_ROUNDS         = 3
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 

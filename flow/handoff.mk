@@ -4,6 +4,7 @@
 # ============================================================================
 
 # Included by the top Makefile after RESULTS and WORK_HOME are set
+HANDOFF_RESULTS ?= $(RESULTS)
 HANDOFF_FLOW    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 HANDOFF_PROJECT := $(patsubst %/,%,$(dir $(HANDOFF_FLOW)))
 
@@ -37,7 +38,7 @@ HANDOFF_C_SCALE = 0.12
 # Commands
 # ----------------------------------------------------------------------------
 
-HANDOFF_ENV = HANDOFF_ODB=$(abspath $(RESULTS)/6_final.odb) \
+HANDOFF_ENV = HANDOFF_ODB=$(abspath $(HANDOFF_RESULTS)/6_final.odb) \
               HANDOFF_VIEW=$(abspath $(HANDOFF_VIEW)) \
               HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) \
               HANDOFF_RCX_RULES=$(HANDOFF_KIT)/rcx_patterns.rules \
@@ -78,15 +79,15 @@ handoff: $(HANDOFF_DIR)/MANIFEST
 $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES)
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)) > MANIFEST
 
-$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v:
+$(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_RESULTS)/6_final.v:
 	@echo "$@ is missing: the hand-off needs the finished layout (make REVISION=$(REVISION) finish)"; exit 1
 
-$(HANDOFF_VIEW).gds: $(RESULTS)/6_final.gds
+$(HANDOFF_VIEW).gds: $(HANDOFF_RESULTS)/6_final.gds
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
 $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v $(HANDOFF_VIEW).pins $(HANDOFF_CORNERS:%=$(HANDOFF_VIEW)_%.spef) &: \
-    $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(HANDOFF_FLOW)/handoff.tcl
+    $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.v $(HANDOFF_FLOW)/handoff.tcl
 	$(call HANDOFF_RUN,handoff.tcl,layout)
 
 $(HANDOFF_VIEW)_%.sdc: $(HANDOFF_PROJECT)/constraints/%.sdc $(HANDOFF_CORNERS:%=$(HANDOFF_VIEW)_%.spef) \

@@ -13,8 +13,8 @@ related_clocks = [["axil_clk", "clk"]]
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/rgbw_demosaic/hr/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/rgbw_demosaic/hr/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/rgbw_demosaic/hr/6_final.gds"
+odb   = "build/flow/results/ihp-sg13g2/rgbw_demosaic/hr_eco/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/rgbw_demosaic/hr_eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Outline and pins of the base
