@@ -884,6 +884,16 @@ balances the tree once more on the extracted arrivals: it shrinks padding
 above branches that arrive more than 0.15 ns after the median register and
 pads branches that arrive more than 0.15 ns before it, but removes no cell.
 
+The revision's finished layout takes one more ECO, in a session of its own.
+A leaf whose clock pins read more than 135 ps of slew at the typical corner,
+90% of sign-off's 150 ps, has its sinks grouped so that no two groups lie
+within 100 um of each other. The group nearest the driver stays on it, and
+each other group gets a copy of the driver, on the same input net and
+placed beside the group, so the long wire moves ahead of the copy and the
+flip-flops see a short one. The branch keeps its depth and no buffer is
+added in series. The same session gives each antenna pin that fails the
+rule a ``sg13g2_antennanp`` inside its own cell's fence, next to the pin.
+
 ``axil_clk`` takes a trunk of the same cells and wire that runs 40 um beside
 the core trunk to the middle row and back, so its delay follows the core
 trunk at both corners. Its 163 registers hang on one tap at the foot of the

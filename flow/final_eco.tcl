@@ -112,6 +112,21 @@ foreach entry $antennas {
 # ----------------------------------------------------------------------------
 
 remove_fillers
+
+# Started in a new session on a routed block, the detailed router rewrote
+# all 33 trunk nets, which carry a non-default rule, and left seven of
+# them open (run HR42). With the rule taken off those nets while it works,
+# it left them closed (run HR43). The rule is put back before the
+# database is written.
+set ruled {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend ruled [list $net [$net getNonDefaultRule]]
+    $net setNonDefaultRule NULL
+  }
+}
+puts "Final ECO: [llength $ruled] nets without their non-default rule while routing"
+
 global_route -start_incremental
 
 set touched {}
@@ -140,8 +155,10 @@ proc location {iterm} {
 # A leaf net that reaches far-apart flip-flops has one driver for all its
 # wire (HR41: one sg13g2_buf_8 and 1,100 um to four pins). Its sinks are
 # grouped by distance, the group nearest the driver stays on it, and each
-# other group gets a copy of the driver beside it on the same input net,
-# so the branch keeps its depth and gains no buffer delay.
+# other group gets a copy of the driver on the same input net, so the
+# branch keeps its depth. The copy stands beside its group, in the group's
+# fence if it has one: placed beside the driver, a copy drove 565 um of
+# wire alone and its pin still read 207 ps (run HR47).
 proc sink_groups {sinks distance} {
   set groups {}
   foreach sink $sinks {
@@ -169,6 +186,7 @@ proc sink_groups {sinks distance} {
 }
 
 set clones 0
+set clone_pairs {}
 set leaf_nets {}
 foreach entry $violators {
   set net [[sta::sta_to_db_pin [lindex $entry 0]] getNet]
@@ -218,7 +236,7 @@ foreach name $leaf_nets {
   lappend touched $net [$input getNet]
   foreach entry [lrange $groups 1 end] {
     incr clones
-    set copy [odb::dbInst_create $block [$cell getMaster] final_eco_clock_$clones]
+    set copy [odb::dbInst_create $block [$cell getMaster] final_eco_clock_driver_$clones]
     set out  [odb::dbNet_create $block final_eco_clock_$clones]
     $out setSigType CLOCK
     [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
@@ -227,15 +245,20 @@ foreach name $leaf_nets {
       $sink disconnect
       $sink connect $out
     }
-    $copy setLocation {*}[$cell getLocation]
+    set members [lindex $entry 1]
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $members {lindex [location $sink] 0}]] / double([llength $members]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $members {lindex [location $sink] 1}]] / double([llength $members]))}]
+    $copy setLocation $x $y
     $copy setPlacementStatus PLACED
-    if {[$cell getGroup] ne "NULL"} {
-      [$cell getGroup] addInst $copy
+    set groups [lsort -unique [lmap sink $members {[$sink getInst] getGroup}]]
+    if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+      [lindex $groups 0] addInst $copy
     }
     lappend touched $out
     lappend added $copy
-    puts [format "  %s drives %d sinks, the nearest %.0f um from the driver" \
-            [$copy getName] [llength [lindex $entry 1]] [expr {[lindex $entry 0] / double($dbu)}]]
+    lappend clone_pairs [list $copy [lindex $members 0]]
+    puts [format "  %s drives %d sinks, the nearest %.0f um from the leaf's driver" \
+            [$copy getName] [llength $members] [expr {[lindex $entry 0] / double($dbu)}]]
   }
 }
 
@@ -347,7 +370,7 @@ proc route_nets {nets} {
 
 legalize $added
 puts "Final ECO: $clones clock buffers and $::diodes diodes added"
-report_moves $diode_pairs
+report_moves [concat $clone_pairs $diode_pairs]
 route_nets $touched
 
 # A diode that still leaves its pin over the rule is followed by another in
@@ -366,6 +389,10 @@ for {set round 1} {$round <= $::env(DMS_FINAL_ECO_ROUNDS)} {incr round} {
 # ----------------------------------------------------------------------------
 # Fill and result
 # ----------------------------------------------------------------------------
+
+foreach entry $ruled {
+  [lindex $entry 0] setNonDefaultRule [lindex $entry 1]
+}
 
 filler_placement $::env(FILL_CELLS)
 check_placement
