@@ -154,11 +154,14 @@ proc location {iterm} {
 
 # A leaf net that reaches far-apart flip-flops has one driver for all its
 # wire (HR41: one sg13g2_buf_8 and 1,100 um to four pins). Its sinks are
-# grouped by distance, the group nearest the driver stays on it, and each
-# other group gets a copy of the driver on the same input net, so the
-# branch keeps its depth. The copy stands beside its group, in the group's
-# fence if it has one: placed beside the driver, a copy drove 565 um of
-# wire alone and its pin still read 207 ps (run HR47).
+# grouped by distance, and the group nearest the driver stays on it. Each
+# other group gets a copy of the driver beside the driver, on the same
+# input net, which drives the long wire to a second copy beside the group,
+# in the group's fence if it has one. One copy alone fell short either way.
+# Beside the driver it drove 565 um of wire and its pin still read 207 ps
+# (run HR47). Beside the group it put that wire on the leaf's input net,
+# whose other branches then arrived 0.21 ns later and missed setup by
+# 0.107 ns (run HR48).
 proc sink_groups {sinks distance} {
   set groups {}
   foreach sink $sinks {
@@ -183,6 +186,28 @@ proc sink_groups {sinks distance} {
     set groups [concat $kept [list [concat $joined [list $sink]]]]
   }
   return $groups
+}
+
+# A buffer of the leaf driver's master on a new clock net, placed at x y
+# and joined to a fence if one is given
+proc clock_buffer {model input name net_name x y fence} {
+  set block  [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [$model getMaster] $name]
+  set output [odb::dbNet_create $block $net_name]
+  $output setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  if {$fence ne "NULL"} {
+    $fence addInst $buffer
+  }
+  return [list $buffer $output]
 }
 
 set clones 0
@@ -235,30 +260,26 @@ foreach name $leaf_nets {
   }
   lappend touched $net [$input getNet]
   foreach entry [lrange $groups 1 end] {
-    incr clones
-    set copy [odb::dbInst_create $block [$cell getMaster] final_eco_clock_driver_$clones]
-    set out  [odb::dbNet_create $block final_eco_clock_$clones]
-    $out setSigType CLOCK
-    [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
-    [$copy findITerm [[$driver getMTerm] getName]] connect $out
-    foreach sink [lindex $entry 1] {
-      $sink disconnect
-      $sink connect $out
-    }
     set members [lindex $entry 1]
     set x [expr {round([tcl::mathop::+ {*}[lmap sink $members {lindex [location $sink] 0}]] / double([llength $members]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap sink $members {lindex [location $sink] 1}]] / double([llength $members]))}]
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    set groups [lsort -unique [lmap sink $members {[$sink getInst] getGroup}]]
-    if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
-      [lindex $groups 0] addInst $copy
+    set fences [lsort -unique [lmap sink $members {[$sink getInst] getGroup}]]
+    set fence  [expr {[llength $fences] == 1 ? [lindex $fences 0] : "NULL"}]
+
+    incr clones
+    lassign [clock_buffer $cell [$input getNet] final_eco_clock_driver_$clones \
+               final_eco_clock_$clones {*}[$cell getLocation] NULL] copy long
+    lassign [clock_buffer $cell $long final_eco_group_driver_$clones \
+               final_eco_group_clock_$clones $x $y $fence] repeater short
+    foreach sink $members {
+      $sink disconnect
+      $sink connect $short
     }
-    lappend touched $out
-    lappend added $copy
-    lappend clone_pairs [list $copy [lindex $members 0]]
-    puts [format "  %s drives %d sinks, the nearest %.0f um from the leaf's driver" \
-            [$copy getName] [llength $members] [expr {[lindex $entry 0] / double($dbu)}]]
+    lappend touched $long $short
+    lappend added $copy $repeater
+    lappend clone_pairs [list $copy $driver] [list $repeater [lindex $members 0]]
+    puts [format "  %s and %s drive %d sinks, the nearest %.0f um from the leaf's driver" \
+            [$copy getName] [$repeater getName] [llength $members] [expr {[lindex $entry 0] / double($dbu)}]]
   }
 }
 
@@ -369,7 +390,7 @@ proc route_nets {nets} {
 }
 
 legalize $added
-puts "Final ECO: $clones clock buffers and $::diodes diodes added"
+puts "Final ECO: [expr {2 * $clones}] clock buffers and $::diodes diodes added"
 report_moves [concat $clone_pairs $diode_pairs]
 route_nets $touched
 
