@@ -887,12 +887,14 @@ pads branches that arrive more than 0.15 ns before it, but removes no cell.
 The revision's finished layout takes one more ECO, in a session of its own.
 A leaf whose clock pins read more than 135 ps of slew at the typical corner,
 90% of sign-off's 150 ps, has its sinks grouped so that no two groups lie
-within 100 um of each other. The group nearest the driver stays on it, and
-each other group gets a copy of the driver, on the same input net and
-placed beside the group, so the long wire moves ahead of the copy and the
-flip-flops see a short one. The branch keeps its depth and no buffer is
-added in series. The same session gives each antenna pin that fails the
-rule a ``sg13g2_antennanp`` inside its own cell's fence, next to the pin.
+within 100 um of each other. The group nearest the driver stays on it.
+Each other group gets two copies of the driver: one beside the driver, on
+the same input net, drives the long wire to the other, which stands beside
+the group and drives its flip-flops over a short wire. The long wire takes
+the trunk's rule of double width and spacing. The far groups gain one
+buffer, about 0.1 ns at the slow corner. The same session gives each
+antenna pin that fails the rule a ``sg13g2_antennanp`` inside its own
+cell's fence, next to the pin.
 
 ``axil_clk`` takes a trunk of the same cells and wire that runs 40 um beside
 the core trunk to the middle row and back, so its delay follows the core

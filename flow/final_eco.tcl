@@ -188,13 +188,16 @@ proc sink_groups {sinks distance} {
   return $groups
 }
 
-# A buffer of the leaf driver's master on a new clock net, placed at x y
-# and joined to a fence if one is given
-proc clock_buffer {model input name net_name x y fence} {
+# A buffer of the leaf driver's master on a new clock net, placed at x y,
+# joined to a fence and its net to a non-default rule where given
+proc clock_buffer {model input name net_name x y fence rule} {
   set block  [ord::get_db_block]
   set buffer [odb::dbInst_create $block [$model getMaster] $name]
   set output [odb::dbNet_create $block $net_name]
   $output setSigType CLOCK
+  if {$rule ne "NULL"} {
+    $output setNonDefaultRule $rule
+  }
   foreach iterm [$buffer getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm connect $input
@@ -208,6 +211,14 @@ proc clock_buffer {model input name net_name x y fence} {
     $fence addInst $buffer
   }
   return [list $buffer $output]
+}
+
+# The long wire of each pair takes the trunk's rule, double width and
+# spacing. Without it, the wire ran beside net16815 for most of its length
+# and brought that net's driver to 303.2 fF against its 300 fF (run HR49).
+set trunk_rule [$block findNonDefaultRule $::env(DMS_TRUNK_NDR)]
+if {$trunk_rule eq "NULL"} {
+  utl::error FLW 988 "no non-default rule $::env(DMS_TRUNK_NDR) in the layout"
 }
 
 set clones 0
@@ -268,9 +279,9 @@ foreach name $leaf_nets {
 
     incr clones
     lassign [clock_buffer $cell [$input getNet] final_eco_clock_driver_$clones \
-               final_eco_clock_$clones {*}[$cell getLocation] NULL] copy long
+               final_eco_clock_$clones {*}[$cell getLocation] NULL $trunk_rule] copy long
     lassign [clock_buffer $cell $long final_eco_group_driver_$clones \
-               final_eco_group_clock_$clones $x $y $fence] repeater short
+               final_eco_group_clock_$clones $x $y $fence NULL] repeater short
     foreach sink $members {
       $sink disconnect
       $sink connect $short
