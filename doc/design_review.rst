@@ -147,8 +147,8 @@ covers it. A bench run is named by its plusarg (``+test=NAME``).
        which brings it to 54.33% (run HR28).
      - Layout of the revision (utilization and density check): utilization
        met at 54.33%; the density budget is open, with one region over in
-       run HR41 (west channel 1 at 0.663), as in HR38 (west channel 2 at
-       0.659), after three in HR28 (worst 0.685)
+       runs HR41 and HR50 (west channel 1 at 0.663), as in HR38 (west
+       channel 2 at 0.659), after three in HR28 (worst 0.685)
    * - HR-2
      - At PR = 0, PC = 1, W = H = 5 and KNEE 3584, the own window of pixel
        (0, 0) in a flat field holds no B site. Its B blends from the

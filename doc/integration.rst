@@ -102,12 +102,12 @@ table gives its depth and insertion delay on each released layout, from
 ``make scan-enable-report`` with sign-off's parasitics.
 
 ==========================  ====================  ====================
-Figure                      Base (R33)            Revision (HR41)
+Figure                      Base (R33)            Revision (HR50)
 ==========================  ====================  ====================
 Sinks                       6,497                 7,176
 Buffers                     1,011                 1,084
 Buffers in series, at most  17                    14
-Latest arrival, slow        4.57 ns               4.06 ns
+Latest arrival, slow        4.57 ns               4.05 ns
 Earliest arrival, fast      0.69 ns               0.60 ns
 ==========================  ====================  ====================
 

@@ -104,6 +104,15 @@ HR38    0ff8924   sign-off        +0.053     0          +0.021     0           0
 HR39    bc5da44   final layout    +0.082     --         +0.020     0           --     959,965
 HR40    97b2eff   detailed route  -0.147     --         +0.019     0           --     --
 HR41    85ea174   sign-off        +0.050     0          +0.021     0           0      962,267
+HR42    5b34b8a   sign-off        --         --         --         0           --     --
+HR43    5b34b8a   final ECO       --         --         --         0           --     --
+HR44    5b34b8a   final ECO       --         --         --         --          --     --
+HR45    5b34b8a   final ECO       --         --         --         --          --     --
+HR46    5b34b8a   final ECO       --         --         --         --          --     --
+HR47    5b34b8a   final ECO       --         --         --         0           --     --
+HR48    0cb8386   sign-off        -0.107     -0.107     --         0           --     --
+HR49    b7feb61   sign-off        +0.048     0          +0.021     0           --     962,370
+HR50    8baba32   sign-off        +0.048     0          +0.021     0           0      962,367
 ======  ========  ==============  =========  =========  =========  ==========  =====  =============
 
 HR15 synthesized to 100,607 instances and was stopped in the tree stage,
@@ -135,5 +144,14 @@ routing for R29's net names. HR38 was the revision layout of release 1.1
 (``hr38_release_layout.rst``). HR39 to HR41 laid out the ratio and reset
 repairs with R31 to R33 (``r33_rtl_repairs.rst``): HR39 closed on the RTL
 of R31 and was not used, HR40 was stopped in its ECO's second round, with
-the figures of its ECO there, and HR41 is the released revision layout.
-HR39's figures are its ECO's after the last routing.
+the figures of its ECO there, and HR41 was the revision layout of release
+1.2. HR39's figures are its ECO's after the last routing.
+
+HR42 to HR50 ran the final ECO on HR41's finished database
+(``hr42_final_eco.rst``). HR43 to HR47 ran on working trees of the commit
+given, and were judged by the ECO's own report or by sign-off's routing and
+antenna checks alone. HR44 to HR46 stopped in the router or crashed, and
+HR47 was stopped after the ECO. HR42 and HR48 were stopped in their sign-off
+runs' DRC, HR42 with seven trunk nets open and no complete parasitics, so
+its timing is left out. HR49 ran the record run and the electrical and clock
+checks, and HR50 is the revision layout of release 1.3.

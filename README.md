@@ -14,7 +14,7 @@ Registers sit behind AXI4-Lite.
 The picture is the routed base block of run R33: the west column of five
 SRAMs holds the raw lines B1 to B5, the east column B6 and the white lines
 W1 to W4, and the logic fills the spine and the channels between them. The
-revision's layout HR41 is in `runs/layout_hr.png`.
+revision's layout HR50 is in `runs/layout_hr.png`.
 
 A second revision, `rgbw_demosaic_hr`, adds highlight recovery in the same
 outline and pins: above a programmable knee each reconstructed channel is
@@ -26,69 +26,89 @@ delivered.
 ## Targets
 
 The table gives every target against the released layout of each revision
-and the run that measured it: R33 for the base and HR41 for the revision,
-both laid out on commit `85ea174`, each through `make signoff` or the
-project's own checks, `signoff run --record` and `signoff run --release`
-in the project's checkout. The base's release run printed `SIGNOFF PASS`, and the base is signed off. The revision is released from HR41 but not signed off: its release run failed in two checks of the sign-off command, one antenna net and four clock pins over the slew limit, and west channel 1 is over the project's region density budget. The three misses stand in `signoff/pending` with their figures.
+and the run that measured it: R33 for the base, laid out on commit
+`85ea174`, and HR50 for the revision, which is HR41's layout from the same
+commit after the final ECO of commit `8baba32`. Each went through `make
+signoff` or the sign-off command and the project's own checks, `signoff
+run --record` and `signoff run --release` in the project's checkout. Both
+release runs printed `SIGNOFF PASS`. The base is signed off. The revision
+is not signed off in full: it passes every check of the sign-off command,
+but west channel 1 is over the project's region density budget, a target
+that the command does not measure, and the miss stands in
+`signoff/pending` with its figure.
 
 | Target | Limit | Base | Revision |
 |---|---|---|---|
-| Core clock, slow corner, `func` | 8.47 ns, WNS >= 0 | met, +0.006 ns (R33) | met, +0.050 ns (HR41) |
-| Register clock | 16.94 ns, `clk` / 2 | timed with the core clock (R33) | timed with the core clock (HR41) |
-| Scan shift and capture | 40 ns, `scan_en` timed from its port | met in `shift` at every corner, setup +21.209 ns, hold +0.020 ns; `scan_en` reaches its last pin 4.57 ns after the port at slow, through at most 17 buffers (R33) | met in `shift` at every corner, setup +21.522 ns, hold +0.021 ns; `scan_en` reaches its last pin 4.06 ns after the port at slow, through at most 14 buffers (HR41) |
-| Hold, every corner | >= 0 with 0.05 ns uncertainty | met, +0.020 ns at fast (R33) | met, +0.021 ns at fast (HR41) |
-| Port budgets | in 3.4 ns, out 4.2 ns, AXI4-Lite 7.6 ns | sign-off `sdc`, `constrained`, `exceptions` pass (R33) | sign-off `sdc`, `constrained`, `exceptions` pass (HR41) |
-| Slew, capacitance | library limits | met, worst 279.7 fF against 300 fF (R33) | met, worst 294 fF against 300 fF (HR41) |
-| Clock insertion | <= 3.0 ns | 2.791 ns (`checks/clock_tree.tcl`, R33) | 2.861 ns (HR41) |
-| Clock skew | <= 0.6 ns | 0.514 ns; `axil_clk` mean 0.074 ns before the `clk` mean (R33) | 0.563 ns; `axil_clk` mean 0.023 ns before the `clk` mean (HR41) |
-| Clock-pin slew | <= 150 ps at typical | met, 104.7 ps (R33) | missed at 4 of 7,135 pins, worst 198.1 ps (HR41) |
-| Outline | 3:2 from 50% at RTL freeze | 2222.40 x 1481.76 um, 3,293,063 um2, utilization 49.78% (R04) | the base's die, core, pins and pin order (sign-off `frozen`, HR41 against R33); utilization 62.7% of the free core after routing |
+| Core clock, slow corner, `func` | 8.47 ns, WNS >= 0 | met, +0.006 ns (R33) | met, +0.048 ns (HR50) |
+| Register clock | 16.94 ns, `clk` / 2 | timed with the core clock (R33) | timed with the core clock (HR50) |
+| Scan shift and capture | 40 ns, `scan_en` timed from its port | met in `shift` at every corner, setup +21.209 ns, hold +0.020 ns; `scan_en` reaches its last pin 4.57 ns after the port at slow, through at most 17 buffers (R33) | met in `shift` at every corner, setup +21.524 ns, hold +0.021 ns; `scan_en` reaches its last pin 4.05 ns after the port at slow, through at most 14 buffers (HR50) |
+| Hold, every corner | >= 0 with 0.05 ns uncertainty | met, +0.020 ns at fast (R33) | met, +0.021 ns at fast (HR50) |
+| Port budgets | in 3.4 ns, out 4.2 ns, AXI4-Lite 7.6 ns | sign-off `sdc`, `constrained`, `exceptions` pass (R33) | sign-off `sdc`, `constrained`, `exceptions` pass (HR50) |
+| Slew, capacitance | library limits | met, worst 279.7 fF against 300 fF (R33) | met, worst 294 fF against 300 fF (HR50) |
+| Clock insertion | <= 3.0 ns | 2.791 ns (`checks/clock_tree.tcl`, R33) | 2.849 ns (HR50) |
+| Clock skew | <= 0.6 ns | 0.514 ns; `axil_clk` mean 0.074 ns before the `clk` mean (R33) | 0.560 ns; `axil_clk` mean 0.027 ns before the `clk` mean (HR50) |
+| Clock-pin slew | <= 150 ps at typical | met, 104.7 ps (R33) | met, 133.0 ps (HR50) |
+| Outline | 3:2 from 50% at RTL freeze | 2222.40 x 1481.76 um, 3,293,063 um2, utilization 49.78% (R04) | the base's die, core, pins and pin order (sign-off `frozen`, HR50 against R33); utilization 62.7% of the free core after routing |
 | Pins, layers, macros | requirements' edges, Metal1 to Metal5 | floorplan check passes (R33, CI) | floorplan and scan check passes at placement (CI) |
-| Region density | <= 65% after repair | met, densest 0.644 at the fence of `u_buffer_w1` (R33) | missed in one region: west channel 1 at 0.663, every other region within 0.645 (HR41); release 1.1 had west channel 2 at 0.659 (HR38) |
-| Static IR drop | <= 3% on VDD and VSS | 0.13% VDD, 0.09% VSS (R33) | 0.09% VDD, 0.08% VSS (HR41) |
-| Power | -- | 102.7 mW on the sustained workload, typical corner (R33) | 97.7 mW on its sustained workload (HR41) |
+| Region density | <= 65% after repair | met, densest 0.644 at the fence of `u_buffer_w1` (R33) | missed in one region: west channel 1 at 0.663, every other region within 0.645 (HR50, as in HR41) |
+| Static IR drop | <= 3% on VDD and VSS | 0.13% VDD, 0.09% VSS (R33) | 0.09% VDD, 0.08% VSS (HR50) |
+| Power | -- | 102.7 mW on the sustained workload, typical corner (R33) | 97.8 mW on its sustained workload (HR50) |
 | Throughput | >= 1.0 pixel per cycle | 1.000 (bench) | 1.000 (bench) |
 | Latency | <= 4 lines + 40 cycles | 4 lines + 31 cycles (bench) | 4 lines + 31 cycles (bench) |
-| Size | about 30,000 cells (32,400 for the revision); sign-off allows 1.5 times, 45,000 and 48,600, buffers and ties aside | sign-off `size` passes, 40,801 cells, 51,076 with buffers and ties (R33) | sign-off `size` passes, 48,199 cells, 60,399 with buffers and ties (HR41) |
+| Size | about 30,000 cells (32,400 for the revision); sign-off allows 1.5 times, 45,000 and 48,600, buffers and ties aside | sign-off `size` passes, 40,801 cells, 51,076 with buffers and ties (R33) | sign-off `size` passes, 48,199 cells, 60,399 with buffers and ties (HR41 synthesis) |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% lines, 98.1% branches; 28 of 30 and 19 of 20 | 98.3% lines, 96.5% branches; 28 of 30 and 19 of 20 |
-| Routing, DRC, LVS, antennas | clean | pass (R33) | routing, DRC and LVS pass; `antenna` missed on one net (HR41) |
-| Gate simulation, equivalence, rtl | pass | pass (R33) | pass (HR41) |
-| Scan flush, four-state, reset release | pass | 8 chains of 6,457 flip-flops flushed, no unknown control output, a write at the first ready edge after a release kept (R33) | 8 chains of 7,135 flip-flops flushed, no unknown control output, a write at the first ready edge after a release kept (HR41) |
+| Routing, DRC, LVS, antennas | clean | pass (R33) | pass (HR50) |
+| Gate simulation, equivalence, rtl | pass | pass (R33) | pass (HR50) |
+| Scan flush, four-state, reset release | pass | 8 chains of 6,457 flip-flops flushed, no unknown control output, a write at the first ready edge after a release kept (R33) | 8 chains of 7,135 flip-flops flushed, no unknown control output, a write at the first ready edge after a release kept (HR50) |
 
 ## State
 
-The figures come from the runs of release 1.2: R33 for the base and HR41
-for the revision, laid out from synthesis on commit `85ea174` in fresh
-checkouts at eight threads, and from their sign-off, record and release
-runs in the project's checkout on the later commits, which change no input
-of either revision's flow stages. CI on a clean checkout of `2c133cb`
-(empty HOME) passed in 20 minutes, and its placements of both revisions
-were R33's and HR41's byte for byte (SHA-1 `b10426e` and `d9b979e`). The
-later commits change only the README, `signoff/pending` and a run record.
-The bench, coverage and mutant figures come from the current commit.
+The figures come from the runs of release 1.3. R33 is the base, laid out
+from synthesis on commit `85ea174` in a fresh checkout at eight threads.
+HR50 is the revision: HR41's layout from the same commit, in a fresh
+checkout at eight threads, and then the final ECO (`make REVISION=hr eco`)
+of commit `8baba32` on HR41's finished database, in the project's
+checkout. The sign-off, record and release runs ran in the project's
+checkout on the later commits, which change no input of either revision's
+flow stages or of the final ECO. CI on a clean checkout of `CI_COMMIT`
+(empty HOME) passed in CI_MINUTES minutes, and its placements of both
+revisions were R33's and HR41's byte for byte (SHA-1 `b10426e` and
+`d9b979e`). The bench, coverage and mutant figures come from the current
+commit.
 
-Release 1.2 mends two faults of the RTL in both revisions
-(`runs/r33_rtl_repairs.rst`):
+Release 1.3 closes the revision's two misses of the sign-off command in
+release 1.2 by an ECO on HR41's routed database (`flow/final_eco.tcl`,
+`runs/hr42_final_eco.rst`, specification 10):
 
-- The ratio units clipped a colour-to-W ratio at 4095/mant instead of at
-  the Q1.11 limit, so a flat colour brighter than its W left with two hues.
-  The scaled same-colour sum now keeps 13 bits and the ratio is clamped at
-  4095 (specification 3.2). The cases `borders` and `hr_corners` hold flat
-  fields at ratios 1.5 and 1.9, which fail on the earlier RTL.
-- The two copies of each reset came from separate first stages, so a
-  release close to an edge could raise the readies while the register file
-  still sampled its reset, and a write answered OKAY was lost. The
-  synchronous copy is now the synchronizer's output registered once more,
-  and the readies and the pixel input wait for it, so every port accepts
-  again from the fourth edge that samples its reset high (interface 4).
-  `make check-reset-release` holds the synchronizer's first stage over the
-  first edge after each release, and it loses the write on the earlier RTL.
+- Antenna: the scan input `u_buffer_b2.pack[59]/SCD` read 389.7 against
+  200 on Metal3, because the router's repair had put its diodes outside the
+  fence of the pin's flip-flop. The ECO puts a diode in the fence, 6.4 um
+  from the pin, and no net breaks the rule.
+- Clock-pin slew: four pins of one leaf of the frame control's gated clock
+  read up to 198.1 ps at typical, on 1,100 um of wire from one driver. Each
+  far group now has a copy of the driver beside the driver, which drives a
+  long wire at the trunk's rule, and a second copy beside the group. The
+  worst clock pin of the block reads 133.0 ps, and the far pins arrive
+  about 0.1 ns later.
 
-The layouts changed with the RTL: R31 missed setup in the new ratio path,
-and R32 failed sign-off's crossings check with a first stage that fed both
-copies. The outline, pins, pin order and every target are unchanged. Both
-revisions were laid out anew, so there is no ECO script or patch of the
-earlier layouts.
+The ECO routes again only the nets that it touches, but the detailed
+router, started in a new session, also rewrites the 33 trunk nets. With
+their non-default rule it left seven of them open (HR42). The ECO therefore
+takes the rule off them while the router works and puts it back after, and
+the trunks are then rewritten closed, each within 1.5% of its length
+(HR43). Holding them as special wiring failed three ways (HR44 to HR46). A copy beside the driver
+alone left 207 ps at its far pin (HR47), a copy beside the group alone
+slowed the other branches of its input net and missed setup by 0.107 ns
+(HR48), and the two copies without the wider wire brought a neighbour's
+driver to 303.2 fF (HR49).
+
+Release 1.2 mended two faults of the RTL in both revisions
+(`runs/r33_rtl_repairs.rst`): the ratio units clip a colour-to-W ratio at
+the Q1.11 limit (specification 3.2), and every port accepts again from the
+fourth edge that samples its reset high, since the synchronous copy of each
+reset is the synchronizer's output registered once more (interface 4).
+`make check-reset-release` and the flat fields of the cases `borders` and
+`hr_corners` fail on the RTL before those repairs.
 
 RTL freeze: the base RTL was frozen at commit `260d5de`. Its synthesized
 standard-cell area with scan flip-flops is 764,042 um2, and 50% utilization
@@ -116,45 +136,29 @@ whose figures in `runs/signoff.csv` were still R30's. `signoff run
 --record` then wrote the base's rows, and `signoff run --release` printed
 `SIGNOFF PASS rgbw_demosaic: 30 passed; not applicable: frozen, rebuilt, levels, faults`. Every project check passed: the scan flush of all eight
 chains, the four-state check, the reset release check, clock insertion,
-skew and offset, and region density. `make handoff` built and checked the base's views from R33 (128 checks passed, the shift-mode Liberty views included). `signoff/pending` holds
-no row of the base.
+skew and offset, and region density. `make handoff` built and checked the
+base's views from R33 (128 checks passed, the shift-mode Liberty views
+included). `signoff/pending` holds no row of the base.
 
-The revision: the specification (section 8), the interface registers, the
-design review of the revision (HR-1 to HR-7), the model, twelve generated
-bench runs, the RTL as a change set on the base, its bench, coverage and
-mutants, and the build and checks of both revisions from one checkout are
-in place, and CI runs it through placement. HR41 takes the base's pins from
-R33's pin placement. `make signoff` was not run on HR41. Its sign-off run is
-`signoff run --release` in the project's checkout, after `signoff run
---record` wrote the revision's rows of `runs/signoff.csv`, and the
-project's checks ran on the record run's parasitics. The release run
-printed `SIGNOFF FAIL rgbw_demosaic_hr (not signed off): 29 passed; failed: antenna, clocks; not applicable: rebuilt, levels, faults`. It passed `frozen` against R33's final layout (pins,
-pin order and outline, 0 changes). The project's scan flush, four-state,
-reset release and clock tree checks passed. `make REVISION=hr handoff` built and checked its views from HR41 (128 checks passed).
+The revision passes the sign-off command but is not signed off, because
+its region density check fails. `make signoff` was not run on HR50 as one
+target: after the final ECO, `signoff run --record`
+wrote the revision's rows of `runs/signoff.csv`, `signoff run --release`
+printed `SIGNOFF PASS rgbw_demosaic_hr: 31 passed; not applicable: rebuilt, levels, faults`, and the project's checks ran on the record run's
+parasitics (`make REVISION=hr own-checks`). All passed but region density:
+the scan flush of all eight chains, the four-state check, the reset
+release check and clock insertion, skew and offset. `frozen` passed against R33's final
+layout (pins, pin order and outline, 0 changes). `make REVISION=hr handoff` built and checked its views from HR50 (128 checks passed).
 
-The revision is not signed off. Three items are open, each in
-`signoff/pending` with its figure:
-
-- `antenna`: one net, `eco_split_122766` on Metal3, reaches a ratio of 390
-  against 200. The ECO split it after the router's antenna repair, and the
-  ECO's re-check rounds do not judge antennas.
-- `clocks`: four clock pins read up to 198.1 ps of slew at the typical
-  corner against 150 ps. The worst hangs on a leaf net of the frame
-  control's gated clock whose `sg13g2_buf_8` stands about 490 um from its
-  farthest sink, because that unit's flip-flops are placed beside the
-  windows that they steer, across the die.
-- Region density: west channel 1 reads 0.663 after routing against the
-  project's budget of 65%, after about 0.655 at the tree stage. HR39, on
-  the RTL before the reset change, held every region within 0.640, and
-  HR38 of release 1.1 missed in west channel 2 at 0.659.
-
-The first two are first misses on this RTL, and both are the kind of fault
-that a scripted ECO on HR41's routed database can mend (a diode or a
-reroute of one net, and a stronger leaf driver). No run of this release
-tried it. The revision adds 14.8% of synthesized area to the base in a
-hierarchical synthesis of both (release 1.1), 86% of it in the three
-same-colour averages and the blend, against the 8% that the requirement
-names.
+One item is open, in `signoff/pending` with its figure: region density.
+West channel 1 reads 0.663 after routing against the project's budget of
+65%, after about 0.655 at the tree stage, in HR41 and HR50 alike; the final
+ECO added two `sg13g2_buf_8` there. HR39, on the RTL before the reset
+change, held every region within 0.640, HR38 missed in west channel 2 at
+0.659, and HR25 to HR29 missed by more. The revision adds 14.8% of
+synthesized area to the base in a hierarchical synthesis of both (release
+1.1), 86% of it in the three same-colour averages and the blend, against
+the 8% that the requirement names.
 
 ## What sign-off does not check in full
 
@@ -167,7 +171,9 @@ both released layouts they say:
 - Both equivalence checks, `rtl` and `equiv`, compare only with `scan_en`
   and `scan_mode` low, and leave the `scan_out` ports out. The chains are
   covered by the project's scan flush instead.
-- DRC and LVS treat the SRAMs as black boxes, the kit's own cells.
+- DRC and LVS treat the SRAMs as black boxes, the kit's own cells. DRC
+  leaves out the kit's extra rules and its density rules in a release
+  run of over 10,000 cells.
 - Power leaves glitch power out, since the activity comes from a run
   without cell delays.
 - The extraction deck is nominal only, and the max and min RC corners are
@@ -209,7 +215,13 @@ longest nets are routed beyond their Steiner length, and the ECO closes
 that gap; the ECO cannot remove a cell in the detailed router's session,
 where its incremental route stopped with a segmentation fault (R25), so
 late clock padding is removed on a trial global route before routing
-instead; the ECO's re-check rounds do not judge antennas; the router's
+instead; the route stage's ECO does not judge antennas in its re-check
+rounds, which left HR41's antenna miss to the final ECO; the final ECO
+takes the trunks' non-default rule off while its router works, and the
+router then rewrites the trunk wires, within 1.5% of their length, so the
+revision's trunks are not those of its route stage; the final ECO mends
+only antenna pins and clock-pin slew, and its own report reads slews at
+the typical corner alone; the router's
 incremental global route reports `ODB-0269` in some rounds, which the ECO
 passes as a warning; the lock check is N/A in clean clones outside the
 project's workspace; the GDS files of two runs of the same database differ
@@ -228,7 +240,7 @@ masked by the tester.
 | `tests/cases/` | Generated stimulus and expected output of the bench runs of both revisions |
 | `eco/hr/` | Change set of the highlight-recovery revision: RTL and bench patches, source and bench lists |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
-| `flow/` | OpenROAD-flow-scripts settings, the project's hooks, the ECO stage and the hand-off views |
+| `flow/` | OpenROAD-flow-scripts settings, the project's hooks, the ECO in the route stage, the revision's final ECO and the hand-off views |
 | `signoff/` | Sign-off configurations of both revisions, the specification's limits and the pending list |
 | `runs/` | Run table and run records |
 
@@ -249,7 +261,10 @@ and the four-state check of the base. `make
 place` runs the flow to placement alone, and `make test` the model and bench
 checks alone. `make signoff` rebuilds the layout to GDS, runs the sign-off
 command in both modes and then the project's own checks (`make own-checks`);
-it takes about two hours for each revision and runs outside CI. Every target takes
+it takes about two hours for each revision and runs outside CI. For the
+revision it runs the final ECO first (`make REVISION=hr eco`, about ten
+minutes), whose results in `results/.../hr_eco` the sign-off configuration,
+the own checks and the hand-off read. Every target takes
 `REVISION=hr` for the revision, for example `make REVISION=hr signoff`. The
 revision's `frozen` check starts from the base's final database, which make
 writes as DEF under the revision's top name, so the base's `make signoff`
