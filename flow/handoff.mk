@@ -80,7 +80,7 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES)
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)) > MANIFEST
 
 $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_RESULTS)/6_final.v:
-	@echo "$@ is missing: the hand-off needs the finished layout (make REVISION=$(REVISION) finish)"; exit 1
+	@echo "$@ is missing: the hand-off needs the final layout (make REVISION=$(REVISION) $(or $(FINAL_STAGE),finish))"; exit 1
 
 $(HANDOFF_VIEW).gds: $(HANDOFF_RESULTS)/6_final.gds
 	mkdir -p $(HANDOFF_DIR)

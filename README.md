@@ -273,7 +273,7 @@ content of their inputs changes (`flow/stages.py`), so a change to a late
 hook reruns the flow from that stage. `make finish handoff` writes the
 hand-off views (GDS, LEF, Liberty at three corners in functional and in
 shift mode, netlist, SPEF, SDC by mode and the pin order) into
-`build/handoff`, and `make REVISION=hr finish handoff` those of the revision
+`build/handoff`, and `make REVISION=hr eco handoff` those of the revision
 into `build/handoff/rgbw_demosaic_hr`. `make scan-enable-report`, which
 `make signoff` runs last, gives the scan enable's depth and insertion delay
 on the routed layout.
