@@ -34,16 +34,16 @@ HR47    working      as HR43, copies named apart from their nets   207 ps at one
         tree
 HR48    ``0cb8386``  one copy beside the far group                 setup -0.107 ns
 HR49    ``b7feb61``  two copies, beside the driver and the group   303.2 fF at one pin
-HR50    ``8baba32``  the long wire at the trunk's rule             signed off
+HR50    ``8baba32``  the long wire at the trunk's rule             SIGNOFF PASS
 ======  ===========  ============================================  ==========================
 
 2 Faults of HR41
 ================
 
-The antenna net is a scan input. ``eco_split_122766`` runs on Metal3 from
-its ``sg13g2_buf_8`` at (406, 112) um to ``u_buffer_b2.pack[59]/SCD`` at
+The failing pin is a scan input. ``eco_split_122766`` runs from its
+``sg13g2_buf_8`` at (406, 112) um to ``u_buffer_b2.pack[59]/SCD`` at
 (412, 581) um, in the fence of ``u_buffer_b2``, and the routed block's
-antenna check reported::
+antenna check reported for the pin's Metal3::
 
    Pin:   u_buffer_b2.pack\[59\]$_DFF_P_/SCD (sg13g2_sdfrbpq_1)
      Layer: Metal3
