@@ -156,9 +156,9 @@ West channel 1 reads 0.663 after routing against the project's budget of
 ECO added two `sg13g2_buf_8` there. HR39, on the RTL before the reset
 change, held every region within 0.640, HR38 missed in west channel 2 at
 0.659, and HR25 to HR29 missed by more. Downsizing by the resizer's
-power recovery, held to the cells of that channel, saved about 740 um2 on
-a copy of HR50, against the about 1,230 um2 that 0.65 needs, and was not
-used. The revision adds 14.8% of
+power recovery, held to the cells inside that channel's box (its fences
+included), saved at most about 740 um2 on a copy of HR50, against the
+about 1,230 um2 that 0.65 needs, and was not used. The revision adds 14.8% of
 synthesized area to the base in a hierarchical synthesis of both (release
 1.1), 86% of it in the three same-colour averages and the blend, against
 the 8% that the requirement names.
