@@ -70,11 +70,11 @@ checkout at eight threads, and then the final ECO (`make REVISION=hr eco`)
 of commit `8baba32` on HR41's finished database, in the project's
 checkout. The sign-off, record and release runs ran in the project's
 checkout on the later commits, which change no input of either revision's
-flow stages or of the final ECO. CI on a clean checkout of `c01d419`
-(empty HOME) passed in 20 minutes, and its placements of both revisions
-were R33's and HR41's byte for byte (SHA-1 `b10426e` and `d9b979e`). The
-later commits change only the README and a message of the hand-off rules.
-The bench, coverage and mutant figures come from the current commit.
+flow stages or of the final ECO. CI on clean checkouts of `c01d419` and
+`9c009fb` (empty HOME) passed in 20 minutes, and its placements of both
+revisions were R33's and HR41's byte for byte (SHA-1 `b10426e` and
+`d9b979e`). The later commit changes only this paragraph. The bench,
+coverage and mutant figures come from the current commit.
 
 Release 1.3 closes the revision's two misses of the sign-off command in
 release 1.2 by an ECO on HR41's routed database (`flow/final_eco.tcl`,
